@@ -1,0 +1,148 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each
+finding below was shown on a concrete case, and ``specification.rst`` carries
+the fix. R13 and R14 came from a second review of
+the plan after the first fixes. The last column names the test or run that
+covers the finding. Bench runs are runs of the top-level testbench, and
+sign-off runs are those of the installed sign-off command, ``signoff``.
+Entries marked "later" name a run of a later stage that has not been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two folds cannot reach a canonical residue. (p-1)^2 folds to 55 and
+       then 48 bits, and one subtraction of p leaves 277,091,979,492,352
+       where 1 is right. A next state can reach 50 (p-1)^2, 68 bits.
+     - serious
+     - 68-bit accumulator, six carry-save folds, a carry-propagate add, then
+       the last fold and one conditional subtraction. The weight generator
+       uses the same fold.
+     - formal/fold (every 68-bit input gives x mod p, canonical). Bench
+       test=edge, with all coefficients p-1 on columns with h = e = 0.
+   * - R2
+     - The kit's SRAM models OR each write into the stored word. A first
+       write reads back X in its zero bits, and the fourth workload round
+       reads round 2 OR round 4 from value buffer 0.
+     - serious
+     - Our own model of each macro, plain overwrite, named as the macro's
+       model in simulation and sign-off.
+     - Bench test=workload (four back-to-back rounds reuse every value
+       buffer and weight bank, checked bit-exact). Bench test=registers
+       (a height overwritten with 0 reads back 0).
+   * - R3
+     - At L = 3 with private lanes a slot step takes 44 to 48 cycles, and
+       round_cycles x lanes is 60,420 to 65,800, over 60,000.
+     - serious at L = 3
+     - L = 2 with a data-independent split of 64 products per lane per slot
+       step. L = 3 is not built, and would need a shared job queue and a
+       measured cycle count.
+     - Bench test=workload (FIGURE round_cycles and FIGURE lanes against
+       the goal). jsa_tile_tb test=workload (pair length).
+   * - R4
+     - Column count, control and status sat on the cfg_clk side. A
+       configuration reset alone in mid-round changed N under the
+       sequencer, and a write of N was sampled unsynchronised by the core.
+     - serious
+     - These registers are on the core side behind the request crossing. N
+       is latched at a packet's first beat. A write of N or a height while
+       busy is refused.
+     - Bench test=registers (writes of N and heights during a round and
+       during a packet). Bench test=resets (configuration reset alone in
+       mid-round).
+   * - R5
+     - The request crossing got out of step when one domain reset alone. A
+       core reset replayed the last request, and a configuration reset in
+       mid-request made the core write 0 to address 0x0000.
+     - serious
+     - Each reset is synchronised into the other domain and returns both
+       halves of the crossing to idle. A core-side request waits,
+       unacknowledged, and is issued afresh after the core reset.
+     - Bench test=resets (each reset alone and both, at the minimum length,
+       in every cycle of a crossing, each followed by an access in the first
+       cycle after release).
+   * - R6
+     - With synchronous resets behind a two-stage synchroniser,
+       s_axis_tready stayed 1 for two edges after core_rst_n fell, so a beat
+       was accepted while the logic behind the port was in reset.
+     - serious
+     - No port accepts a transfer while the logic behind it is in reset. The
+       asynchronous gating of the ports first chosen is replaced by R14.
+     - Bench test=resets (assertions on every port in every reset run).
+   * - R7
+     - 1,024 columns of 2^18 rows end at t = 2^28, which 28 bits store as 0,
+       so the last column's indicator is 0.
+     - minor
+     - 29-bit heights, a final combine for bit 28, heights above 2^28
+       refused.
+     - Bench test=edge (t(N-1) = 2^28). Bench test=registers (a refused
+       write of 2^28 + 1).
+   * - R8
+     - A same-cycle register answer has 4.0 - 2.0 - 2.0 - 0.12 = -0.12 ns
+       before any logic.
+     - minor
+     - Every answer comes from flops, one cfg_clk cycle after the request is
+       sampled.
+     - Sign-off timing of the reg\_ ports in the func mode. Bench
+       test=registers (ID answer cycle).
+   * - R9
+     - A 55 x 110 um tile at 58% holds 3,509 um2 of cells, while the flops
+       and two multipliers alone take about 2,400 um2.
+     - serious
+     - First tile outline of about 60 x 120 um, recomputed from the first
+       synthesis at 58%. Top about 365 x 530 um.
+     - Floorplan check in CI (utilization, aspect, channels).
+   * - R10
+     - The locked cell limits (54,000 and 34,000) are twice the estimates,
+       so the size check passes a design far above them.
+     - reported serious
+     - No change. The limits are ceilings set at twice each estimate. The
+       estimates of 27,000 and 17,000 remain the targets, and L is set at
+       the first synthesis to come nearest 27,000 cells a tile.
+     - Synthesis cell-count record in runs/.
+   * - R11
+     - With 80 ps of skew used inside a tile, 20 ps would remain for the top
+       within the block's 100 ps.
+     - minor
+     - 50 ps inside a tile and 50 ps between tile pins and strip registers.
+     - Latency and skew script, both modes, SS and FF (later).
+   * - R12
+     - About 860 SRAM inputs with a 55 ps derated hold need padding at FF.
+     - minor
+     - Room for hold buffers in the west strip beside the SRAMs.
+     - Hold at FF in sign-off (later).
+   * - R13
+     - A core reset in mid-packet, or any packet of the wrong length, left the
+       input stream misaligned with no defined outcome. A parser that counts
+       to N swallows the start of the next packet, and one that stops at
+       tlast leaves stale values.
+     - serious
+     - Only tlast ends a packet. A round starts only after tlast and only
+       with exactly 56 + N beats. Any other packet is discarded with
+       LENGTH_ERROR set and no sum, and the block recovers at the next
+       packet.
+     - Bench test=edge (short and long packets, then a good one). Bench
+       test=resets (core reset in mid-packet).
+   * - R14
+     - Handshake outputs changed asynchronously at reset. The synchroniser's
+       asynchronous clear gated tready, tvalid and ack directly, so a
+       producer that was not reset could see the change inside its setup
+       window.
+     - serious
+     - The synchroniser's output passes two more flops in its domain, and
+       the port flops and the synchronous resets take the last one. Outputs
+       change only at clock edges, and a port closes at the edge at which
+       the logic behind it enters reset. R6's rule still holds. The extra
+       edges are included in the minimum reset lengths.
+     - Bench test=resets (handshake outputs checked at every edge and
+       between edges, resets at the minimum length).

@@ -1,0 +1,783 @@
+======================
+Jagged sumcheck assist
+======================
+
+The jagged sumcheck assist (JSA) returns one sum per round of the prover's
+jagged sumcheck. Tables of different heights are stacked into one dense
+vector, and each column owns a range of dense indices. For a round the block
+receives a challenge point and one folded value per column. It evaluates every
+column's jagged indicator at the challenge point, multiplies it by the
+column's folded value and adds the products into the round sum.
+
+The block is built in ASAP7 for a 1.06 GHz core clock. It has two levels.
+The top, ``jsa``, holds the control, the nine SRAMs and the result
+reduction. Sixteen copies of the hardened walk tile, ``jsa_tile``,
+do the arithmetic. Each tile has L multiplier lanes. We plan L = 2, which is
+``LANES`` in ``jsa_pkg`` and can be read from the ID register. The reference
+model in ``model/`` is bit-exact with the RTL, and every result in these
+documents is defined by it. The ports and registers are specified in
+``interface.rst``.
+
+
+Arithmetic
+==========
+
+The base field is F_p with p = 2^31 - 2^24 + 1 = 0x7F000001. Every value that
+is stored or transferred is a canonical residue in [0, p), 31 bits wide.
+
+The extension is F_p[x]/(x^4 - 3). An element has four coefficients c0 to c3.
+Inside the datapath it is packed into 124 bits, coefficient j in bits
+[31j+30:31j]. On the two streams it takes 128 bits, coefficient j in bits
+[32j+31:32j], and bit 32j+31 of each lane is zero.
+
+Extension products use product scanning. Each output coefficient is
+accumulated on its own, from the pairs of input coefficients that contribute
+to it::
+
+   c_j = sum(i <= j) a_i * b_(j-i)  +  3 * sum(i > j) a_i * b_(j+4-i)
+
+The reduction by x^4 = 3 is interleaved with the accumulation, so the wrapped
+terms are multiplied by 3 as they enter the accumulator and no reduction pass
+follows. The method is taken from the RFIDsec 2008 presentation "ECC is Ready
+for RFID: A Proof in Silicon", section "Digit level algorithms" (the slides on
+Comba multiplication and on multiplication with interleaved reduction). There
+a GF(2^163) product is computed one result digit at a time, and the digits
+above the field size are reduced with the sparse reduction polynomial while
+the product is still being accumulated. We carry the same order from the
+binary field to F_p. The wrap at x^4 is the interleaved reduction of the
+extension, and the sparse form of p gives the base-field reduction below.
+
+An output coefficient is accumulated unreduced and then folded. A fold uses
+2^31 = 2^24 - 1 (mod p) and replaces x by (x mod 2^31) + (x >> 31)(2^24 - 1).
+Six folds and one conditional subtraction of p give the canonical residue. The
+accumulator width and the number of folds are derived in the pipeline section
+below.
+
+
+The walk
+========
+
+Column y owns the dense indices t(y-1) <= i < t(y), with t(-1) = 0. Dense
+indices have 28 bits. The cumulative heights t(y) have 29 bits because a full
+table ends at t = 2^28, and heights above 2^28 are refused. For column y we
+write h = t(y-1) and e = t(y), and h_k, e_k for their bit k. Heights need not
+increase with y. A column with t(y) <= t(y-1) owns no index and its indicator
+is 0.
+
+The challenge point is two vectors of extension elements, zr_k and zi_k for
+k = 0 to 27. For each bit the four transition weights are
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Index {a,b}
+     - Weight
+     - Value
+   * - 0
+     - w00
+     - 1 - zr_k - zi_k + zr_k zi_k
+   * - 1
+     - w01
+     - zi_k - zr_k zi_k
+   * - 2
+     - w10
+     - zr_k - zr_k zi_k
+   * - 3
+     - w11
+     - zr_k zi_k
+
+that is w_k(a, b) = eq(zr_k, a) eq(zi_k, b) with eq(z, 1) = z and
+eq(z, 0) = 1 - z. One extension product per bit gives all four.
+
+The walk runs from bit 0 to bit 27. Its state has four extension elements
+S(c, l), stored at index s = 2c + l. Here c is the carry of adding the row
+index to h, and l is set when the index bits seen so far are below those of e.
+The start state is S(0,0) = 1 and the other three are 0.
+
+In step k, every source state (c, l) and row bit a in {0, 1} give one term:
+
+* b = a xor h_k xor c is the index bit,
+* c' = maj(a, h_k, c) is the next carry,
+* l' = (b < e_k) or (b = e_k and l) is the next compare bit,
+* the term S(c, l) w_k(a, b) is added into the next state S'(c', l').
+
+A step is eight extension products, 128 base products. A destination that
+receives no term is 0. The number of terms that reach each destination depends
+on the two height bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - h_k
+     - e_k
+     - S'(0,0)
+     - S'(0,1)
+     - S'(1,0)
+     - S'(1,1)
+   * - 0
+     - 0
+     - 5
+     - 1
+     - 1
+     - 1
+   * - 0
+     - 1
+     - 2
+     - 4
+     - 0
+     - 2
+   * - 1
+     - 0
+     - 2
+     - 0
+     - 4
+     - 2
+   * - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 5
+
+After bit 27 a final combine, with no product, takes bit 28 of the heights into
+account. The indicator is 0 when h_28 = 1. Otherwise it is S(0,1), plus S(0,0)
+when e_28 = 1. The column result is v_y times the indicator, one more
+extension product, where v_y is the column's folded value as received (already
+scaled by the column weight). The round sum is the sum of the column results
+over y = 0 to N-1, mod p per coefficient.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Level
+     - Function
+   * - Register port
+     - top, cfg_clk and clk
+     - Decode and the ID register on cfg_clk. CONTROL, STATUS, COLUMNS and
+       the heights on the core side, behind one request crossing with a
+       return half.
+   * - Stream in
+     - top
+     - Skid buffer, packet parsing, canonical check, writes of the value store
+       and the challenge pair buffer.
+   * - Weight generator
+     - top
+     - One base-field lane with a product-scanning accumulator and the fold.
+       Forms the four weights of each bit once per round and writes them to
+       the weight SRAM.
+   * - Round sequencer
+     - top
+     - Reads heights, values and weights, drives the operand bus, starts
+       pairs and collects the tile results.
+   * - Operand buffers
+     - top
+     - Challenge pair buffer, dispatch registers, the operand bus launch
+       register and its retiming registers.
+   * - Result reduction tree
+     - top, east strip
+     - Tile result registers and a pipelined tree of 15 extension adders over
+       the sixteen results.
+   * - Stream out
+     - top, east strip
+     - Output register slice of two round sums.
+   * - Multiplier lanes
+     - tile
+     - Operand muxes, 31 x 31 multiplier and product-scanning accumulator,
+       L = 2 lanes.
+   * - Fold reduction
+     - tile
+     - Unreduced 68-bit sum to canonical residue, one per lane.
+   * - Walk state
+     - tile
+     - Current and next state words of slots A and B, the active column
+       operands h, e and v of both slots and a shadow pair for the next
+       columns.
+   * - Tile control
+     - tile
+     - Step schedule, weight double buffer (two banks of four weights), tile
+       sum and result register.
+
+The multiplier and the fold are written once (``jsa_mult``, ``jsa_fold``) and
+used by both the tile lanes and the weight generator. Their latencies are
+``MULT_CYCLES`` and ``FOLD_CYCLES`` in ``jsa_pkg``, counted from registered
+inputs to the registered output. The lane count is set only in the package and
+never passed as an instance parameter, because the hardened tile is
+instantiated without overrides.
+
+
+Multiply-accumulate pipeline
+============================
+
+Each step needs all four states of the step before, so the path from operand
+register to registered canonical residue is fixed at 9 cycles or fewer. Every
+known critical path (the 62-bit partial-product tree, the fold's
+carry-propagate add and the 124-bit state return to the operand muxes) ends at
+a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Operand registers. The selects are decoded one cycle ahead, and the
+       124-bit state return ends here.
+   * - 2, 3
+     - Partial products and compressor tree of the 62-bit product, split by a
+       register.
+   * - 4
+     - Final add of the product and carry-save accumulation into 68 bits. The
+       factor 3 of a wrapped term is applied here or in the operand.
+   * - 5, 6
+     - Six folds of the 68-bit sum in carry-save form, three in each cycle.
+   * - 7
+     - Carry-propagate add.
+   * - 8
+     - Last small fold and the conditional subtraction of p.
+   * - 9
+     - Canonical residue registered into the next-state word.
+
+The RTL may move stage boundaries, but the sum of its stages from operand
+register to next-state word must stay at 9 or fewer.
+
+**Accumulator width.** The largest sum collects five terms into one
+destination (h_k = e_k in the table above). Coefficient 0 of one extension
+product is a0 b0 + 3 (a1 b3 + a2 b2 + a3 b1), which counts as ten base
+products. The sum is therefore at most 50 (p-1)^2 =
+226,995,494,968,308,531,200. This lies between 2^67 and 2^68, so the
+accumulator has 68 bits.
+
+**Fold count.** A fold maps x < 2^n to less than 2^31 + 2^(n-31)(2^24 - 1),
+so each fold removes about 7 bits. Starting from 2^68 - 1, the bound after
+each fold is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folds
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Bits of the bound
+     - 61
+     - 54
+     - 48
+     - 41
+     - 34
+     - 32
+
+After six folds the sum is at most 2,214,592,507, below 2p = 4,261,412,866,
+so one conditional subtraction of p reaches the canonical residue. After five
+folds the bound is 10,737,417,727, above 2p, which one subtraction cannot
+correct. The weight generator uses the same fold.
+
+
+Lanes and job sequence
+======================
+
+A tile keeps two columns in flight, slots A and B, and alternates their steps
+on the lanes. At L = 2 the work is split by coefficient:
+
+* lane 0 computes coefficients 0 and 1 of every destination state,
+* lane 1 computes coefficients 2 and 3 of every destination state.
+
+Each output coefficient of a term takes four base products, so in one slot
+step a lane issues 2 coefficients x 8 terms x 4 products = 64 products, one
+per cycle. The height bits decide which destination each term accumulates
+into, but not how many products a lane issues or when, so no lane idles
+whatever the heights are. The job sequence of each lane spans both slots: step
+k of slot A, then step k of slot B, then step k+1 of slot A. A pair-step
+(step k of both slots) is ``STEP_CYCLES`` = 256 / L = 128 cycles. A slot's
+next step starts 64 cycles after its last product of the step before, which
+hides the 9-cycle pipeline.
+
+At L = 1 one lane issues all 128 products of a slot step and
+``STEP_CYCLES`` = 256. L = 3 is not built. With private lanes the sixteen
+coefficient jobs of a step (4n products each, n from the table above) cannot
+be shared evenly, and a slot step takes 44 to 48 cycles instead of 42.7. L = 3
+would need a shared job queue and a measured cycle count.
+
+A pair of columns runs for ``PAIR_CYCLES`` = 28 x ``STEP_CYCLES`` + 48
+cycles. The 48 cycles after step 27 cover the drain of the last step, the
+final combine, the two column products (8 products a lane for each slot) and
+the addition into the tile sum.
+
+
+Top operation
+=============
+
+**Stream in.** A packet carries one round, the challenge and then one value
+per column. The stream enters a skid buffer. Challenge beats go to
+the pair buffer of the weight generator and value beats to the value store.
+A packet starts a round only after its tlast, and only when it has exactly the
+right length and every lane is canonical. The packet format and its checks
+are given in ``interface.rst``.
+
+**Weight generator.** For each challenge pair (zr_k, zi_k) the generator forms
+zr_k zi_k (one extension product, 16 base products on its single lane) and
+then the four weights with modular additions. It writes them to the weight
+SRAM bank that belongs to the packet's round buffer. The stream in is held
+back while the pair buffer is full.
+
+**Round sequencer.** Rounds run in packet order. A round has ceil(N/32) pairs.
+In pair q, tile t (t = 4 x row + column, row 0 at the south, column 0 at the
+west) holds column y = 32q + 16s + t in slot s. A column with y >= N is sent
+with h = e = 0 and v = 0, which contributes 0. For each pair the sequencer
+sends the heights and values of the next pair's 32 columns between STARTs,
+and the weights of bit k+1 inside the window of pair-step k. The bit-0
+weights of a round's first pair are sent before its first START. START
+follows every ``PAIR_CYCLES``. When the last pair of the round is complete,
+the sequencer sends OP_READ, and the next round's first START may follow.
+Back-to-back rounds overlap, because the first pair's operands and bit-0
+weights of the next round are loaded during the last pair of the round
+before.
+
+**Result reduction.** The tile results are registered in the east strip and
+summed by a pipelined tree of 15 extension adders (mod p per coefficient). The
+sum goes to the stream-out slice, which holds up to two sums. While it is
+full the sequencer holds back the OP_READ of a later round.
+
+
+Memories
+========
+
+All nine SRAMs sit in the west strip of the top, each behind a wrapper
+(``jsa_sram_256x32``, ``jsa_sram_256x128``). The kit's macro views are typical
+only, so timing through them carries a 10% derate, and figures that rest on
+them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Macro
+     - Count
+     - Content and addressing
+   * - fakeram7_256x32
+     - 4
+     - Cumulative heights, 1,024 words. t(y) is in SRAM y mod 4 at address
+       y / 4, so t(y-1) and t(y) are read in one cycle.
+   * - fakeram_256x128
+     - 4
+     - Folded values, 1,024 words, as one or two round buffers (rule below).
+   * - fakeram_256x128
+     - 1
+     - Weights, two banks. Bank b holds bit k, weight index {a,b} at address
+       128b + 4k + {a,b}.
+
+The value store follows one rule:
+
+* With N <= 512 there are two round buffers. Buffer b is SRAMs 2b and 2b+1,
+  and value y of the round is in SRAM 2b + y / 256 at address y mod 256. A
+  packet loads into the free buffer while the round in the other buffer runs.
+* With N > 512 there is one buffer of all four SRAMs, value y in SRAM y / 256
+  at address y mod 256. A packet loads only when no round is pending or
+  running.
+
+The weight bank of a round is the parity of its round buffer, so the next
+round's weights are written while the current round reads the other bank.
+Each macro has one port. The sequencer has priority on every SRAM, and the
+weight generator and a register read of the heights wait for a free cycle.
+
+The kit's behavioural models OR each write into the stored word. We use our
+own models of both macros (plain overwrite, the kit's pin names) in
+simulation and sign-off. Read data are held by the wrapper, because the kit's
+model drives X on the read port after a cycle with ce_in low. The SRAM inputs
+need hold padding at FF (about 860 inputs), placed in the strip beside the
+macros.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Period
+     - Use
+   * - clk
+     - 943 ps
+     - Core clock (1.06 GHz), the tiles and all of the top except the
+       configuration side. Met at SS, 0.63 V, 100 C with OCV. Hold is met
+       at FF as well.
+   * - cfg_clk
+     - 4 ns
+     - Configuration clock (250 MHz), asynchronous to clk. Register port,
+       ID register and the configuration half of the request crossing.
+
+Setup uncertainty is 3% of the period and hold uncertainty 8 ps. There are
+two modes:
+
+* func, with the periods above, scan_en = 0 and test_mode = 0,
+* shift, with both clocks at 5 ns (200 MHz), scan_en = 1 and test_mode = 1.
+
+The port budgets hold in both directions and are counted from the mean clock
+arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - s_axis\_*
+     - clk
+     - 425 ps
+   * - m_axis\_*
+     - clk
+     - 380 ps
+   * - reg\_*
+     - cfg_clk
+     - 2.0 ns
+
+A same-cycle answer on the register port would leave 4.0 - 2.0 - 2.0 - 0.12 =
+-0.12 ns before any logic, so every register answer comes from flops one
+cfg_clk cycle after the request is sampled.
+
+Only these paths cross between clk and cfg_clk:
+
+* the request toggle of the register crossing, with the address, write data
+  and direction held stable in cfg_clk flops while it crosses,
+* the return toggle, with the read data held stable in clk flops,
+* each reset into the other domain.
+
+Each toggle passes a two-stage synchroniser (``jsa_sync``) whose first stage
+is a non-scan kit flop. The held data are sampled only after the toggle has
+been seen, so they are stable when taken.
+
+Clock gates are ICG cells of the LVT library behind the wrapper
+``jsa_clock_gate``, with the test enable on scan_en. Wide registers that load
+rarely are gated.
+
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released synchronously. The kit's scan flops have no asynchronous reset, so
+the logic uses synchronous resets. Each pin enters a reset synchroniser
+(``jsa_reset_sync``) in its own domain and a second one in the other domain.
+A synchroniser has two non-scan stages with asynchronous clear, followed by
+two more flops in its domain. The first of these is non-scan, because it
+samples a signal that falls asynchronously. The last one is the internal
+reset of that domain. The logic, and the flops of s_axis_tready,
+m_axis_tvalid and reg_ack, take their synchronous reset from this flop. A port
+therefore closes at the edge at which the logic behind it enters reset, and
+every handshake output changes only at a clock edge. test_mode = 1 holds the
+asynchronous clears inactive, so scan controls the internal resets.
+
+The core reset reaches the tiles through a registered tree: a register in the
+west strip, one in the channel west of each tile column and the tile's own
+pin register. A tile enters and leaves reset 3 clk edges after the top's core
+logic.
+
+Edges are counted from the first edge of the named clock after the pin
+changes. Where a pin change falls inside the setup window of that first edge,
+each event can come one edge later (the second figure). In simulation, with
+the pin changing away from an edge, the first figure holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - core_rst_n
+     - cfg_rst_n
+   * - Internal reset of the own domain asserted, after the pin falls
+     - clk edge 2 (3)
+     - cfg_clk edge 2 (3)
+   * - Logic of the own domain in reset and its ports closed
+     - clk edge 3 (4)
+     - cfg_clk edge 3 (4)
+   * - Copy in the other domain asserted
+     - cfg_clk edge 2 (3)
+     - clk edge 2 (3)
+   * - Internal reset of the own domain released, after the pin rises
+     - clk edge 4 (5)
+     - cfg_clk edge 4 (5)
+   * - First edge at which the own domain runs
+     - clk edge 5 (6)
+     - cfg_clk edge 5 (6)
+   * - Copy in the other domain released
+     - cfg_clk edge 4 (5)
+     - clk edge 4 (5)
+   * - Minimum time low
+     - 16 clk cycles (15.1 ns) and 3 cfg_clk cycles
+     - 4 cfg_clk cycles (16 ns) and 16 clk cycles
+
+These cycle counts are those of the RTL and are checked by the reset runs of
+the testbench.
+
+The minimum lengths follow from the request crossing. Both of its halves must
+be idle at one time, or the half that leaves reset first sees the other
+half's old toggle. The half in the slower domain enters reset at most 4
+cfg_clk edges (16 ns) after the pin falls. The half in the faster domain
+leaves reset no earlier than 4 clk periods (3.8 ns) after the pin rises. The
+pin must therefore stay low for at least 16 - 3.8 = 12.2 ns, and the lengths
+above leave about 3 ns of margin. A shorter pulse still resets both domains,
+because the asynchronous clears catch it, but it can leave the crossing out
+of step and is not allowed. The tile tree passes the reset pulse unchanged
+in length, so it adds no length of its own. The outcome of each reset at the
+ports is given in ``interface.rst``.
+
+
+Scan
+====
+
+Every flop is a scan flop except these fourteen, all in the top:
+
+* the two stages of each of the four reset synchronisers, which need an
+  asynchronous clear that the kit's scan flops lack,
+* the first flop after each reset synchroniser, which samples a signal that
+  falls asynchronously,
+* the first stage of the two toggle synchronisers (request toggle in the clk
+  domain, return toggle in the cfg_clk domain), which samples the other
+  clock's signal.
+
+A tile has ``TILE_SCAN_CHAINS`` = 4 chains, all on clk. The top has
+``TOP_SCAN_CHAINS`` = 20 chains. Chain 4r + c runs through chain c of the four
+tiles of row r, from west to east. Chains 16 to 18 hold the top's core flops,
+and chain 19 holds the configuration flops, so no chain mixes clocks. In the
+RTL the tile's scan_in is unread and its scan_out tied to 0, and the top
+threads chains 0 to 15 through the tiles. The chains are stitched in the
+layout by location. From the flop estimates below, a tile chain has about
+1,350 flops and a top chain through a row about 5,400, which takes about 27 us
+to load at 200 MHz.
+
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile outline starts at about 60 x 120 um (width x height), twice as tall
+as wide, at 58% utilization. This gives 4,176 um2 of cells. About 5,400 scan
+flops at 0.3645 um2 take 1,968 um2 of that, so the outline is recomputed from
+the first synthesis at 58%.
+
+The operand bus, rst_n, scan_en, test_mode and scan_in enter on the west
+edge, and the clock pin sits at the middle of the west edge. res_data,
+res_valid and scan_out leave on the east edge. The data flow is west to east:
+pin registers, shadow operands and weight banks, the lanes, the state words,
+the tile sum and the result register at the east edge.
+
+The operand, accumulator and state registers are placed by the slice script in
+bit-ordered columns beside the lanes, bit 0 at the south end, and the logic is
+placed around them. After routing a script checks that every sliced register
+is within 1.5 um of its site. Signals route on M1 to M5.
+
+Top
+---
+
+The top is about 365 x 530 um. From west to east it holds the west strip
+(60 um), five vertical channels of 10 um, four tile columns of 60 um and the
+east strip (15 um), 60 + 50 + 240 + 15 = 365 um. From south to north it holds
+five horizontal channels of 10 um and four tile rows of 120 um,
+50 + 480 = 530 um. The channels carry only routing, repeaters, clock buffers,
+the operand-bus retiming registers and the reset-tree registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Content
+   * - West strip
+     - The nine SRAMs in two columns along the west edge, mirrored so that
+       their pins (one edge, M4) face east. The fakeram_256x128 is 16.72 x
+       84 um and the fakeram7_256x32 is 8.36 x 42 um. The four value SRAMs
+       form the outer column, two south and two north of the stream-in
+       pins. The weight SRAM and the four heights SRAMs form the inner
+       column, the heights to the south. The stream in, weight generator,
+       sequencer, core side of the register port and the launch register lie
+       east of the macros. The register port and the cfg_clk domain sit at
+       the south end, next to their pins.
+   * - Tile array
+     - 4 x 4 tiles with the channels above. Row 0 is at the south and column
+       0 at the west.
+   * - East strip
+     - Tile result registers, the reduction tree and the stream-out slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - West
+     - s_axis\_* at mid-height, between SRAMs.
+   * - East
+     - m_axis\_* at mid-height.
+   * - South
+     - clk at the south end of the middle vertical channel. cfg_clk,
+       cfg_rst_n, core_rst_n and reg\_* at the south end of the west strip.
+       scan_en and test_mode enter here too, with scan_in in the west half
+       and scan_out in the east half.
+   * - North
+     - None.
+
+The operand bus (124 data bits, op code, slot, index and one select line per
+tile) leaves the west strip from the launch register, passes a retiming
+register in the channel west of each tile column and is registered at the
+tile's pins. Every tile sees an op three cycles after launch, so all tiles run
+in lock step. Tile results are registered at the tile's east edge and again
+in the east strip. No top-level path crosses more than about 290 um between
+registers. Long wires run on M6 and M7 over the tiles, with repeaters in the
+channels. The top routes signals on M1 to M7, and M8 and M9 carry only power.
+
+The clk trunk runs north from the port up the middle vertical channel,
+branches along the middle horizontal channel and runs along each vertical
+channel to the tile clock pins and the strips. Clock buffers sit only in
+channels and strips. The cfg_clk tree stays in the south end of the west
+strip.
+
+
+Power grid
+==========
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add:
+
+* 1.0% in the tile, measured from its supply pins,
+* 2.0% in the top, from the bumps to the tile pins and to the cells and SRAMs
+  of the strips.
+
+The tile has M1 and M2 rails on the cell rows and M5 straps, which are its
+supply pins. The top has an M8 and M9 mesh, M6 and M7 straps that reach the
+tiles' M5 pins and the strips, and M5 straps over the SRAMs' M4 supply pins.
+The top is fed as the die feeds it, from bumps at a 50 um pitch for each rail,
+each bump a source on the M9 strap under it. For the analysis each
+fakeram_256x128 draws 2.0 mW and each fakeram7_256x32 0.7 mW, 12.8 mW for the
+nine. The logic's activity is taken from the workload run of the testbench.
+
+
+Threshold voltages
+==================
+
+LVT is the base flavour. SLVT is allowed on at most 25% of the cells at each
+level and is kept to the paths that need it, checked by our own script. RVT
+is used where it saves leakage without cost to timing, for example in the hold
+buffers at the SRAM inputs and in the configuration domain.
+
+
+Clock latency and skew
+======================
+
+The neighbouring engine and memory fabric balance their trees to the same
+latency, so insertion delay and skew are bounded in both modes at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+     - Plan
+   * - Insertion delay, tile clock pin to tile flop
+     - 350 ps
+     - about 200 ps
+   * - Insertion delay, clk port to any flop
+     - 595 ps
+     - about 450 ps (250 ps port to tile pins, then 200 ps)
+   * - Skew inside a tile
+     - 80 ps
+     - 50 ps
+   * - Skew across the block
+     - 100 ps
+     - 50 ps inside a tile plus 50 ps between tile pins and strip registers
+
+The strip registers are balanced to the tiles' flops, so they are clocked at
+about the same 450 ps insertion delay as the tile flops. Our latency and skew
+script measures every figure in the table.
+
+
+Throughput and size
+===================
+
+At L = 2 a pair of columns takes ``PAIR_CYCLES`` = 28 x 128 + 48 = 3,632
+cycles in every tile, so a tile finishes a column every 1,816 cycles. A round
+takes ceil(N/32) pairs. A 256-column round is therefore 8 pairs, 29,056
+cycles, plus a small overhead per round for OP_READ and the turnaround to the
+next START. This leaves 944 cycles within the 30,000-cycle target. At L = 1 a
+pair takes 7,216 cycles and the same round 57,728.
+
+The workload run of the testbench streams four back-to-back 256-column rounds.
+It prints FIGURE round_cycles, the mean interval between round sums after the
+first, and FIGURE lanes, read from the ID register. The goal is round_cycles x
+lanes at most 60,000, which the overhead above must fit at either lane count.
+Loading the next packet (312 beats) and forming its weights (28 extension
+products) take far less than a round, so back-to-back rounds do not wait for
+the stream in.
+
+The estimates are about 27,000 cells per tile and about 17,000 for the top's
+own logic, about 450,000 cells in all. The lane count is set at the first
+synthesis to come nearest 27,000 cells a tile, and that synthesis' cell
+counts are recorded in ``runs/``. The flop estimates at L = 2 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Tile
+     - Flops
+   * - Pin registers (op bus, reset)
+     - 132
+   * - State words, two slots, current and next (2 x 2 x 4 x 124)
+     - 1,984
+   * - Column operands h, e, v, active and shadow (2 x 2 x 182)
+     - 728
+   * - Weight double buffer (2 x 4 x 124)
+     - 992
+   * - Two lanes (operands, product split, accumulator, fold stages)
+     - about 1,200
+   * - Tile sum and result register
+     - 249
+   * - Schedule and control
+     - about 100
+   * - Total
+     - about 5,400
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Top
+     - Flops
+   * - Operand bus launch and four retiming registers, reset tree
+     - about 690
+   * - Skid buffer and challenge pair buffer
+     - about 510
+   * - Weight generator lane and weight staging
+     - about 700
+   * - Sequencer and dispatch registers
+     - about 300
+   * - SRAM read-data hold (4 x 32 + 5 x 128)
+     - 768
+   * - Tile result registers in the east strip (16 x 125)
+     - 2,000
+   * - Reduction tree pipeline (up to 15 x 124)
+     - about 1,860
+   * - Stream-out slice (2 x 129)
+     - 258
+   * - Register port, crossing and synchronisers
+     - about 250
+   * - Total
+     - about 7,300
+
+The result registers and the reduction tree are the largest share of the
+top, and the tree alone holds 60 modular adders. The top's count may
+therefore come out above the 17,000-cell estimate, and the first synthesis
+decides.
