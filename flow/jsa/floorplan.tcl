@@ -1,0 +1,279 @@
+source flow/jsa/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/pins.tcl
+source flow/lib/checks.tcl
+
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+
+# OUTLINE
+# West strip, a channel, the 4 x 4 tiles with their channels, a channel and the east strip.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tile_master [$db findMaster jsa_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+set site_width 0.054
+set row_height 0.27
+set array_width [expr {4 * $tile_width + 3 * $channel}]
+set array_height [expr {4 * $tile_height + 3 * $channel}]
+set core_width [snap [expr {$west_strip + $channel + $array_width + $channel + $east_strip - 2 * $core_margin}] $site_width]
+set core_height [snap [expr {$south_margin + $array_height + $north_margin - 2 * $core_margin}] [expr {2 * $row_height}]]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: tile %.2f x %.2f um, die %.2f x %.2f um" $tile_width $tile_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TILE ARRAY
+# Row 0 at the south, column 0 at the west, all in R0: operands enter every tile from the channel
+# to its west and results leave to the east. Corners sit on the grids of sites and M5 tracks
+# (0.432 um) and of rows and M4 tracks (2.16 um), and the pitches are rounded down to them, so
+# no channel grows past its width.
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+set tile_x0 [snap [expr {$west_strip + $channel}] 0.432]
+set tile_y0 [snap $south_margin 2.16]
+set pitch_x [snap_down [expr {$tile_width + $channel}] 0.432]
+set pitch_y [snap_down [expr {$tile_height + $channel}] 2.16]
+set placed_tiles 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "jsa_tile"} continue
+  if {![regexp {u_tile_r(\d)_c(\d)$} [$inst getName] -> row column]} {
+    error "tile [$inst getName] has no row and column in its name"
+  }
+  set x [expr {$tile_x0 + $column * $pitch_x}]
+  set y [expr {$tile_y0 + $row * $pitch_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  incr placed_tiles
+}
+if {$placed_tiles != 16} {
+  error "$placed_tiles tiles found, 16 expected"
+}
+
+# SRAMS
+# Two columns along the west edge, mirrored so that the pins (M4, on one edge) face east into the
+# control logic. The value SRAMs stand in the west column and the weight and height SRAMs in the
+# east one, with a gap at mid-height in both for the stream in.
+proc sram {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "SRAM $name not found" }
+  return $inst
+}
+proc place_sram {name x y} {
+  place_macro -macro_name $name -location [list [snap $x 0.432] [snap $y 2.16]] -orientation MY
+}
+set wide [$db findMaster fakeram_256x128]
+set narrow [$db findMaster fakeram7_256x32]
+set wide_width [ord::dbu_to_microns [$wide getWidth]]
+set wide_height [ord::dbu_to_microns [$wide getHeight]]
+set narrow_width [ord::dbu_to_microns [$narrow getWidth]]
+set narrow_height [ord::dbu_to_microns [$narrow getHeight]]
+
+set middle [expr {$die_height / 2.0}]
+set below [expr {$middle - $stream_gap / 2.0}]
+set above [expr {$middle + $stream_gap / 2.0}]
+
+set west_x [expr {$core_margin + $sram_halo}]
+set y [expr {$below - $wide_height}]
+foreach name {u_values_sram_1.u_macro u_values_sram_0.u_macro} {
+  place_sram [[sram $name] getName] $west_x $y
+  set y [expr {$y - $sram_gap - $wide_height}]
+}
+set y $above
+foreach name {u_values_sram_2.u_macro u_values_sram_3.u_macro} {
+  place_sram [[sram $name] getName] $west_x $y
+  set y [expr {$y + $wide_height + $sram_gap}]
+}
+
+# The east column is aligned on its pin edge, a pin channel east of the west column.
+set east_edge [expr {$west_x + $wide_width + 8.0 + $wide_width}]
+place_sram [[sram u_weights_sram.u_macro] getName] [expr {$east_edge - $wide_width}] [expr {$below - $wide_height}]
+set y $above
+foreach index {0 1 2 3} {
+  place_sram [[sram u_heights_sram_$index.u_macro] getName] [expr {$east_edge - $narrow_width}] $y
+  set y [expr {$y + $narrow_height + $sram_gap}]
+}
+
+# KEEP-OUTS
+# A hard blockage around each macro keeps cells off its edges: room for the SRAM pins and their
+# hold buffers, and a clear border along the tiles.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set halo [expr {[$master getName] eq "jsa_tile" ? $tile_halo : $sram_halo}]
+  set grow [ord::microns_to_dbu $halo]
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+    [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+}
+
+# REGIONS
+# The registers of the control logic are held to the west strip, those of the reduction tree and
+# stream out to the east strip, and each column's operand retiming and reset registers to the
+# channel west of its tiles. A gate joins a region when all its fenced neighbours, through nets of
+# few pins, belong to it, so that logic stays with its registers and the gates between two
+# regions stay free to sit between them. Repair and clock buffers stay free too.
+proc fence {name box pattern} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      dict set ::fenced $inst $group
+      incr members
+    }
+  }
+  if {!$members} {
+    error "region $name: no cell matches $pattern"
+  }
+  puts "region $name: $members registers"
+}
+
+proc gather_gates {passes} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set joined {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $::fenced $inst]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      set votes {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $::fenced $neighbour]} { dict incr votes [dict get $::fenced $neighbour] }
+        }
+      }
+      if {[dict size $votes] == 1} {
+        dict set joined $inst [lindex [dict keys $votes] 0]
+      }
+    }
+    dict for {inst group} $joined {
+      $group addInst $inst
+      dict set ::fenced $inst $group
+    }
+    puts "regions, pass $pass: [dict size $joined] gates joined"
+  }
+}
+set fenced {}
+
+set core_top [expr {$core_margin + $core_height}]
+set array_east [expr {$tile_x0 + 3 * $pitch_x + $tile_width}]
+set array_top [expr {$tile_y0 + 3 * $pitch_y + $tile_height}]
+fence west_strip [list $core_margin $core_margin $west_strip $core_top] \
+  {^u_(reset_ctrl\.(?!tile_reset_n)|reg_port\.|reg_core\.|stream_in\.|weight_gen\.|sequencer\.|heights_sram_|values_sram_|weights_sram\.|operand_bus\.(launch|u_launch_gate))}
+fence east_strip [list [expr {$array_east + $channel / 2.0}] $core_margin [expr {$core_margin + $core_width}] $core_top] \
+  {^u_(reduce|stream_out)\.}
+for {set column 0} {$column < 4} {incr column} {
+  set east [expr {$tile_x0 + $column * $pitch_x - $tile_halo}]
+  set west [expr {$column == 0 ? $west_strip : $east - ($pitch_x - $tile_width) + 2 * $tile_halo}]
+  fence channel_$column [list $west $tile_y0 $east $array_top] \
+    "^u_(operand_bus\\.g_column\\\[$column\\\]|reset_ctrl\\.tile_reset_n\\\[$column\\\])"
+}
+gather_gates 4
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# SCAN FLOPS
+# The first stage of every synchroniser stays a plain flop.
+set swapped [swap_scan_flops $scan_enable {*u_first}]
+puts "scan: $swapped flops swapped"
+
+# POWER GRID
+# M1 and M2 rails, joined by M5 straps between the macros as in the tiles, M6 and M7 straps over
+# the whole die and M8 and M9 as the mesh. The tiles' M5 pins join the M6 straps, and M5 straps
+# over each SRAM join its M4 supply pins. The cut pitches keep the V6 and V8 arrays apart enough
+# for the kit's spacing rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells jsa_tile
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} -halo 2.0
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+pdngen
+
+# PINS
+# Stream in on the west edge in the gap between the SRAMs, stream out on the east edge, both at
+# mid-height. Register port, clocks, resets and test controls on the south edge: cfg_clk and the
+# register port under the west strip, clk under the middle vertical channel.
+proc spread_pins {ports edge from to layer} {
+  set count [llength $ports]
+  set index 0
+  foreach port $ports {
+    set along [expr {$from + ($index + 0.5) * ($to - $from) / $count}]
+    if {$edge eq "south"} {
+      place_south_pin $port $along $layer
+    } else {
+      place_edge_pin $port $edge $along $layer
+    }
+    incr index
+  }
+}
+proc bus {name width} {
+  set ports {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend ports "$name\[$bit\]" }
+  return $ports
+}
+
+spread_pins [concat [bus s_axis_tdata 128] s_axis_tvalid s_axis_tlast s_axis_tready] west \
+  [expr {$below + 1.0}] [expr {$above - 1.0}] $pin_layer_side
+spread_pins [concat [bus m_axis_tdata 128] m_axis_tvalid m_axis_tlast m_axis_tready] east \
+  [expr {$middle - 30.0}] [expr {$middle + 30.0}] $pin_layer_side
+
+set middle_channel [expr {$tile_x0 + $pitch_x + $tile_width + ($pitch_x - $tile_width) / 2.0}]
+place_south_pin clk $middle_channel $pin_layer_south
+spread_pins [concat cfg_clk cfg_rst_n reg_req reg_we [bus reg_addr 16] [bus reg_wdata 32] reg_ack [bus reg_rdata 32] \
+  {scan_in[19]} {scan_out[19]}] south [expr {$core_margin + 2.0}] [expr {$west_strip - 2.0}] $pin_layer_south
+spread_pins {core_rst_n scan_en test_mode scan_in[16] scan_out[16]} south \
+  [expr {$west_strip + 1.0}] [expr {$tile_x0 - 1.0}] $pin_layer_south
+spread_pins {scan_in[17] scan_out[17]} south [expr {$middle_channel + 1.0}] [expr {$middle_channel + 3.0}] $pin_layer_south
+spread_pins {scan_in[18] scan_out[18]} south [expr {$array_east + $channel}] [expr {$array_east + $channel + 4.0}] $pin_layer_south
+
+# Chains 0 to 15 run through the tile rows, in on the west and out on the east at each row.
+for {set row 0} {$row < 4} {incr row} {
+  set row_middle [expr {$tile_y0 + $row * $pitch_y + $tile_height / 2.0}]
+  set ports_in [lrange [bus scan_in 20] [expr {4 * $row}] [expr {4 * $row + 3}]]
+  set ports_out [lrange [bus scan_out 20] [expr {4 * $row}] [expr {4 * $row + 3}]]
+  spread_pins $ports_in west [expr {$row_middle - 2.0}] [expr {$row_middle + 2.0}] M6
+  spread_pins $ports_out east [expr {$row_middle - 2.0}] [expr {$row_middle + 2.0}] $pin_layer_side
+}
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

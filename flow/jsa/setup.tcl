@@ -1,0 +1,44 @@
+set design jsa
+set sdc_file constraints/jsa.sdc
+set tile_views $::env(TILE_VIEWS)
+set macro_lefs [list \
+  $tile_views/jsa_tile.lef \
+  $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef]
+set corner_for_views [expr {[info exists ::env(CORNERS)] ? [lindex $::env(CORNERS) 0] : "SS"}]
+set macro_libs [list \
+  $tile_views/jsa_tile_$corner_for_views.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib]
+source flow/lib/setup.tcl
+
+# FLOORPLAN
+set core_margin 1.08
+set west_strip 72.0                     ;# SRAMs and control, from the die's west edge
+set east_strip 15.0                     ;# reduction tree and stream out
+set channel 10.0                        ;# between tiles, and between the array and each strip
+set south_margin 24.0                   ;# clock, reset and register port entry
+set north_margin 8.0
+set sram_halo 2.0
+set tile_halo 0.54
+set sram_gap 2.16                       ;# between SRAMs of one column
+set stream_gap 20.0                     ;# stream in between the SRAMs at mid-height
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_side M4
+set pin_layer_south M5
+
+# SCAN
+# Chains 0 to 15 run through the tile rows in the RTL. The layout stitches the top's own flops
+# into chains 16 to 18 on clk and chain 19 on cfg_clk.
+set scan_enable scan_en
+set scan_strip 12.0                     ;# um, width of the strips that a chain snakes through
+set core_chains {16 17 18}
+set cfg_chain 19
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,152 @@
+include tools/flow.mk
+
+# CONTENT STAMPS
+# A stage runs again when the content of one of its inputs changes, never for a date alone. Each
+# stage's .inputs file lists the hashes of its inputs and is rewritten only when one differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_TOOL = openroad -exit -no_init -threads $(THREADS)
+
+# TILE
+TILE_BUILD := build/jsa_tile
+TILE_RTL ?= rtl/jsa_pkg.sv rtl/jsa_clock_gate.sv rtl/jsa_mult.sv rtl/jsa_fold.sv $(sort $(wildcard rtl/jsa_tile*.sv))
+TILE_SDC := constraints/jsa_tile.sdc
+TILE_SETUP := flow/jsa_tile/setup.tcl flow/lib/setup.tcl tools/flow.mk
+TILE_CORNERS := SS TT FF
+
+# TILE SYNTHESIS
+$(TILE_BUILD)/synth.inputs: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/flow.mk FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
+	$(call synthesize,jsa_tile,$(TILE_BUILD),$(TILE_SDC),$(TILE_RTL))
+
+# TILE FLOORPLAN
+$(TILE_BUILD)/floorplan.inputs: $(TILE_BUILD)/synth.v $(TILE_SDC) $(TILE_SETUP) \
+    flow/jsa_tile/floorplan.tcl flow/jsa_tile/slices.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/checks.tcl FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/floorplan.odb $(TILE_BUILD)/floorplan.def &: $(TILE_BUILD)/floorplan.inputs
+	$(call layout,flow/jsa_tile/floorplan.tcl,$(TILE_BUILD),$(TILE_BUILD)/floorplan.log)
+
+# TILE PLACEMENT
+$(TILE_BUILD)/place.inputs: $(TILE_BUILD)/floorplan.def $(TILE_SDC) $(TILE_SETUP) \
+    flow/jsa_tile/place.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/place.odb $(TILE_BUILD)/place.def $(TILE_BUILD)/place.v &: $(TILE_BUILD)/place.inputs
+	$(call layout,flow/jsa_tile/place.tcl,$(TILE_BUILD),$(TILE_BUILD)/place.log)
+
+# TILE CLOCK TREE
+# Hold is repaired at FF, so both corners are loaded from here on.
+$(TILE_BUILD)/clock.inputs: $(TILE_BUILD)/place.def $(TILE_SDC) $(TILE_SETUP) \
+    flow/jsa_tile/clock.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/clock_tree.tcl FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/clock.odb $(TILE_BUILD)/clock.def $(TILE_BUILD)/clock.v &: $(TILE_BUILD)/clock.inputs
+	$(call layout,flow/jsa_tile/clock.tcl,$(TILE_BUILD),$(TILE_BUILD)/clock.log,CORNERS="SS FF")
+
+# TILE VIEWS
+# A Liberty view for each corner, each written in a session of its own, and the abstract.
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/place.def $(TILE_SDC) $(TILE_SETUP) flow/jsa_tile/views.tcl FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/views/jsa_tile_%.lib: $(TILE_BUILD)/views.inputs
+	$(call layout,flow/jsa_tile/views.tcl,$(TILE_BUILD),$(TILE_BUILD)/views_$*.log,CORNERS=$*)
+
+$(TILE_BUILD)/views/jsa_tile.lef: $(TILE_BUILD)/views/jsa_tile_SS.lib
+
+# TILE CHECKS
+jsa_tile-check: $(TILE_BUILD)/place.def
+	$(CHECK_ENV) CHECK_LEVEL=jsa_tile CHECK_DEF=$(TILE_BUILD)/place.def $(CHECK_TOOL) scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(TILE_BUILD)/place.def CHECK_SITES=$(TILE_BUILD)/slice_sites.txt \
+	  $(CHECK_TOOL) scripts/check_slices.tcl
+
+jsa_tile-equiv: $(TILE_BUILD)/place.v
+	$(call equivalence,jsa_tile,$(TILE_BUILD),$(TILE_BUILD)/place.v,$(TILE_RTL),rst_n: 0)
+
+jsa_tile-early: $(TILE_BUILD)/place.def
+	signoff run signoff/jsa_tile.toml --early $(TILE_BUILD)/place.def
+
+jsa_tile-picture: $(TILE_BUILD)/place.def
+	$(CHECK_ENV) PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=$(TILE_BUILD)/place.png PICTURE_RESOLUTION=0.05 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) scripts/picture.tcl
+
+# TILE TARGETS
+jsa_tile-synth: $(TILE_BUILD)/synth.v
+jsa_tile-floorplan: $(TILE_BUILD)/floorplan.odb
+jsa_tile-place: $(TILE_BUILD)/place.odb
+jsa_tile-clock: $(TILE_BUILD)/clock.odb
+jsa_tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/jsa_tile_$(corner).lib) $(TILE_BUILD)/views/jsa_tile.lef
+
+.PHONY: jsa_tile-synth jsa_tile-floorplan jsa_tile-place jsa_tile-clock jsa_tile-views
+.PHONY: jsa_tile-check jsa_tile-equiv jsa_tile-early jsa_tile-picture
+
+# TOP
+# The tiles enter the top as macros, by the abstract and timing views of the placed tile.
+TOP_BUILD := build/jsa
+TOP_RTL ?= rtl/jsa_pkg.sv $(filter-out rtl/jsa_pkg.sv $(wildcard rtl/jsa_tile*.sv),$(sort $(wildcard rtl/jsa*.sv)))
+TOP_SDC := constraints/jsa.sdc
+TOP_SETUP := flow/jsa/setup.tcl flow/lib/setup.tcl tools/flow.mk
+TILE_VIEWS := $(TILE_BUILD)/views
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+TOP_LEFS := $(TILE_VIEWS)/jsa_tile.lef $(SRAM_LEFS)
+
+# TOP SYNTHESIS
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk \
+    $(TILE_VIEWS)/jsa_tile_SS.lib $(TILE_VIEWS)/jsa_tile.lef FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	$(call synthesize,jsa,$(TOP_BUILD),$(TOP_SDC),$(TOP_RTL),$(TILE_VIEWS)/jsa_tile_SS.lib $(SRAM_LIBS),$(TOP_LEFS))
+
+# TOP FLOORPLAN
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SETUP) $(TILE_VIEWS)/jsa_tile_SS.lib \
+    $(TILE_VIEWS)/jsa_tile.lef flow/jsa/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/checks.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def &: $(TOP_BUILD)/floorplan.inputs
+	$(call layout,flow/jsa/floorplan.tcl,$(TOP_BUILD),$(TOP_BUILD)/floorplan.log,TILE_VIEWS=$(TILE_VIEWS))
+
+# TOP PLACEMENT
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_SETUP) $(TILE_VIEWS)/jsa_tile_SS.lib \
+    flow/jsa/place.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUILD)/place.inputs
+	$(call layout,flow/jsa/place.tcl,$(TOP_BUILD),$(TOP_BUILD)/place.log,TILE_VIEWS=$(TILE_VIEWS))
+
+# TOP CHECKS
+jsa-check: $(TOP_BUILD)/place.def
+	$(CHECK_ENV) CHECK_LEVEL=jsa CHECK_DEF=$(TOP_BUILD)/place.def CHECK_LEFS="$(TOP_LEFS)" \
+	  $(CHECK_TOOL) scripts/check_floorplan.tcl
+
+jsa-early: $(TOP_BUILD)/place.def
+	signoff run signoff/jsa.toml --early $(TOP_BUILD)/place.def
+
+jsa-picture: $(TOP_BUILD)/place.def
+	$(CHECK_ENV) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png PICTURE_RESOLUTION=0.4 \
+	  PICTURE_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) scripts/picture.tcl
+
+# TOP TARGETS
+jsa-synth: $(TOP_BUILD)/synth.v
+jsa-floorplan: $(TOP_BUILD)/floorplan.odb
+jsa-place: $(TOP_BUILD)/place.odb
+
+.PHONY: jsa-synth jsa-floorplan jsa-place jsa-check jsa-early jsa-picture
+
+# CONTINUOUS INTEGRATION
+# The tile through placement with its checks and proof, and both levels' constraints by the
+# sign-off command's early run.
+flow-ci: jsa_tile-check jsa_tile-equiv jsa_tile-early jsa-check jsa-early
+
+.PHONY: flow-ci

@@ -1,0 +1,42 @@
+# INPUTS
+# A placed or routed DEF and the sites that the slice script wrote.
+set limit 1.5                           ;# um between a sliced register and its site
+set platform_dir $::env(PLATFORM_DIR)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set sites [open $::env(CHECK_SITES)]
+set count 0
+set worst 0.0
+set far {}
+foreach line [split [read $sites] "\n"] {
+  if {[llength $line] != 3} continue
+  lassign $line name x y
+  incr count
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend far "$name missing"
+    continue
+  }
+  lassign [$inst getLocation] placed_x placed_y
+  set distance [expr {hypot($placed_x / double($dbu) - $x, $placed_y / double($dbu) - $y)}]
+  set worst [expr {max($worst, $distance)}]
+  if {$distance > $limit} {
+    lappend far [format "%s %.2f um" $name $distance]
+  }
+}
+close $sites
+
+puts [format "sliced registers %d, furthest %.3f um from its site" $count $worst]
+foreach line [lrange $far 0 19] { puts "FAIL $line" }
+if {$count == 0 || [llength $far]} {
+  puts "SLICE CHECK FAILED: [llength $far] of $count registers"
+  exit 1
+}
+puts "SLICE CHECK PASSED"
