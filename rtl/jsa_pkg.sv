@@ -20,10 +20,10 @@ package jsa_pkg;
   localparam int CHALLENGE_BEATS = 2 * INDEX_BITS;
 
   // PIPELINE
-  localparam int MULT_CYCLES = 3;               // registered a, b to registered product
+  localparam int MULT_CYCLES = 2;               // registered a, b to registered product
   localparam int FOLD_CYCLES = 4;               // registered sum to registered residue
   localparam int STEP_CYCLES = 256 / LANES;     // one step of both slots
-  localparam int PAIR_CYCLES = INDEX_BITS * STEP_CYCLES + 48;
+  localparam int PAIR_CYCLES = INDEX_BITS * STEP_CYCLES + MULT_CYCLES + FOLD_CYCLES + 4 + 32 / LANES;
 
   // OPERAND BUS
   typedef enum logic [2:0] {

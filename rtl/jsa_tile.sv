@@ -1,0 +1,149 @@
+// Walk tile: two columns in flight on LANES multiplier lanes, with pin registers on every input.
+module jsa_tile
+  import jsa_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        test_mode,
+  input  logic [TILE_SCAN_CHAINS-1:0] scan_in,
+  output logic [TILE_SCAN_CHAINS-1:0] scan_out,
+  input  op_code_t                    op_code,
+  input  logic                        op_slot,
+  input  logic [1:0]                  op_index,
+  input  logic [EXT_W-1:0]            op_data,
+  input  logic                        op_select,
+  output logic [EXT_W-1:0]            res_data,
+  output logic                        res_valid
+);
+
+  localparam int STATE_BANKS = 3;
+  localparam int FIELDS = STATE_BANKS * 4 * 4;
+  localparam int LANE_COEFS = 4 / LANES;
+  localparam int COEF_SELECT_W = (LANE_COEFS > 1) ? $clog2(LANE_COEFS) : 1;
+
+  if (LANES != 1 && LANES != 2) begin : g_lane_check
+    $fatal(1, "jsa_tile is built for LANES = 1 or 2. LANES = 3 needs a job queue shared by the lanes and a measured cycle count.");
+  end
+
+  // Scan chains are stitched in the layout, and test_mode has no use inside the tile.
+  assign scan_out = '0;
+
+  // PIN REGISTERS
+  logic                reset_n_q;
+  op_code_t            op_code_q;
+  logic                op_slot_q;
+  logic [1:0]          op_index_q;
+  logic [EXT_W-1:0]    op_data_q;
+  logic                op_select_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      op_code_q <= OP_NOP;
+    end else begin
+      op_code_q <= op_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_slot_q <= op_slot;
+    op_index_q <= op_index;
+    op_data_q <= op_data;
+    op_select_q <= op_select;
+  end
+
+  // CONTROL
+  logic [1:0]                         shadow_height_write;
+  logic [1:0]                         shadow_value_write;
+  logic                               pair_start;
+  logic [1:0][HEIGHT_W-1:0]           start_height;
+  logic [1:0][HEIGHT_W-1:0]           end_height;
+  logic [1:0][EXT_W-1:0]              active_value;
+  logic [FIELDS-1:0]                  read_select;
+  logic                               read_one;
+  logic [COEF_W-1:0]                  read_coefficient;
+  logic [FIELDS-1:0]                  state_write;
+  logic [EXT_W-1:0]                   b_word;
+  logic [LANES-1:0][3:0]              b_select;
+  logic [LANES-1:0]                   wrap;
+  logic                               job_start;
+  logic                               job_last;
+  logic                               sum_init;
+  logic [COEF_SELECT_W-1:0]           coefficient;
+  logic [EXT_W-1:0]                   tile_sum;
+  logic [LANES-1:0]                   lane_valid;
+  logic [LANES-1:0][COEF_W-1:0]       lane_result;
+
+  jsa_tile_ctrl u_ctrl (
+    .clk                 (clk),
+    .reset_n             (reset_n_q),
+    .scan_en             (scan_en),
+    .op_code             (op_code_q),
+    .op_slot             (op_slot_q),
+    .op_index            (op_index_q),
+    .op_data             (op_data_q),
+    .op_select           (op_select_q),
+    .shadow_height_write (shadow_height_write),
+    .shadow_value_write  (shadow_value_write),
+    .pair_start          (pair_start),
+    .start_height        (start_height),
+    .end_height          (end_height),
+    .active_value        (active_value),
+    .read_select         (read_select),
+    .read_one            (read_one),
+    .state_write         (state_write),
+    .b_word              (b_word),
+    .b_select            (b_select),
+    .wrap                (wrap),
+    .job_start           (job_start),
+    .job_last            (job_last),
+    .sum_init            (sum_init),
+    .coefficient         (coefficient),
+    .tile_sum            (tile_sum),
+    .lane_valid          (lane_valid),
+    .lane_result         (lane_result),
+    .res_data            (res_data),
+    .res_valid           (res_valid)
+  );
+
+  // WALK STATE
+  jsa_tile_state u_state (
+    .clk                 (clk),
+    .scan_en             (scan_en),
+    .op_data             (op_data_q),
+    .shadow_height_write (shadow_height_write),
+    .shadow_value_write  (shadow_value_write),
+    .pair_start          (pair_start),
+    .read_select         (read_select),
+    .read_one            (read_one),
+    .read_coefficient    (read_coefficient),
+    .state_write         (state_write),
+    .lane_result         (lane_result),
+    .start_height        (start_height),
+    .end_height          (end_height),
+    .active_value        (active_value)
+  );
+
+  // LANES
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    jsa_tile_lane u_lane (
+      .clk           (clk),
+      .a_coefficient (read_coefficient),
+      .b_word        (b_word),
+      .b_select      (b_select[lane]),
+      .wrap          (wrap[lane]),
+      .job_start     (job_start),
+      .job_last      (job_last),
+      .sum_init      (sum_init),
+      .coefficient   (coefficient),
+      .tile_sum      (tile_sum[lane*LANE_COEFS*COEF_W +: LANE_COEFS*COEF_W]),
+      .result_valid  (lane_valid[lane]),
+      .result        (lane_result[lane])
+    );
+  end
+
+endmodule
