@@ -1,0 +1,45 @@
+# Jagged sumcheck assist: model, benches, proofs, flow and sign-off.
+
+SHELL := /bin/bash
+SIGNOFF_JOBS ?= 8
+
+include mk/flow.mk
+
+.PHONY: all ci model cases bench mutants formal lock signoff signoff-tile signoff-top
+
+all: bench flow-ci
+
+# MODEL
+model:
+	python3 -m unittest discover -s model
+
+cases:
+	python3 model/gen_cases.py
+	python3 model/gen_tile_cases.py
+
+# BENCHES ON RTL
+bench:
+	signoff run signoff/jsa_tile.toml --only lock,design,bench --out build/signoff/jsa_tile.bench
+	signoff run signoff/jsa.toml --only lock,design,bench --out build/signoff/jsa.bench
+
+mutants:
+	signoff run signoff/jsa_tile.toml --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/jsa_tile.mutants
+	signoff run signoff/jsa.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/jsa.mutants
+
+# FOLD PROOF
+formal:
+	rm -rf build/formal && mkdir -p build/formal
+	cp -r formal/fold build/formal/fold
+	cd build/formal/fold && sby -f jsa_fold.sby
+
+# SIGN-OFF
+signoff-tile:
+	signoff run signoff/jsa_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-tile
+	signoff run signoff/jsa.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top
+
+# CONTINUOUS INTEGRATION
+ci: model bench mutants formal flow-ci
