@@ -32,6 +32,7 @@ module jsa
   logic                    cfg_reset_n;
   logic                    cfg_crossing_reset_n;
   logic                    strip_reset_n;
+  logic                    east_reset_n;
   logic [TILE_COLUMNS-1:0] tile_reset_n;
 
   jsa_reset_ctrl u_reset_ctrl (
@@ -45,6 +46,7 @@ module jsa
     .cfg_reset_n           (cfg_reset_n),
     .cfg_crossing_reset_n  (cfg_crossing_reset_n),
     .strip_reset_n         (strip_reset_n),
+    .east_reset_n          (east_reset_n),
     .tile_reset_n          (tile_reset_n)
   );
 
@@ -650,7 +652,7 @@ module jsa
   // EAST STRIP
   jsa_reduce u_reduce (
     .clk        (clk),
-    .reset_n    (core_reset_n),
+    .reset_n    (east_reset_n),
     .scan_en    (scan_en),
     .tile_data  (tile_data),
     .tile_valid (tile_valid),
@@ -661,6 +663,7 @@ module jsa
   jsa_stream_out u_stream_out (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .strip_reset_n (east_reset_n),
     .sum_valid     (sum_valid),
     .sum_data      (sum_data),
     .m_axis_tdata  (m_axis_tdata),

@@ -3,7 +3,7 @@ module jsa_reduce
   import jsa_pkg::*;
 (
   input  logic                        clk,
-  input  logic                        reset_n,
+  input  logic                        reset_n,             // east strip copy of the core reset
   input  logic                        scan_en,
   input  logic [TILES-1:0][EXT_W-1:0] tile_data,
   input  logic [TILES-1:0]            tile_valid,
@@ -17,13 +17,19 @@ module jsa_reduce
   localparam int STAGES = 4;                    // select, group, total, fold
 
   // TILE RESULTS
-  // Tiles run in lock step, so their result pulses coincide.
+  // Tiles run in lock step, so their result pulses coincide and the pulse of one tile beside the
+  // strip stands for all sixteen. An OR of every pulse would gather wires from across the array.
+  localparam int LEAD_TILE = TILE_COLUMNS * (TILE_ROWS / 2) - 1;   // last column, just south of the middle
+
+  logic                        result_valid;
   logic                        capture_clk;
   logic [TILES-1:0][EXT_W-1:0] captured;
 
+  assign result_valid = tile_valid[LEAD_TILE];
+
   jsa_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (|tile_valid),
+    .enable    (result_valid),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
@@ -41,7 +47,7 @@ module jsa_reduce
     if (!reset_n) begin
       selecting <= 1'b0;
       coefficient <= '0;
-    end else if (|tile_valid) begin
+    end else if (result_valid) begin
       selecting <= 1'b1;
       coefficient <= '0;
     end else if (selecting) begin
@@ -92,8 +98,8 @@ module jsa_reduce
   // REDUCTION MOD P
   // The bits above bit 30 are folded back with 2^31 = 2^24 - 1 (mod p). The folded value is below
   // 2^31 + 2^28, under 2p, so one conditional subtraction of p leaves the canonical residue.
-  logic [COEF_W:0] folded;
-  logic            result_clk;
+  logic [COEF_W:0]   folded;
+  logic [COEF_W-1:0] residue;
 
   always_ff @(posedge clk) begin
     folded <= {1'b0, total[COEF_W-1:0]} +
@@ -101,16 +107,15 @@ module jsa_reduce
               (COEF_W+1)'(total[TOTAL_W-1:COEF_W]);
   end
 
-  jsa_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (stage_valid[STAGES-1]),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
+  assign residue = (folded >= {1'b0, MODULUS}) ? COEF_W'(folded - {1'b0, MODULUS}) : folded[COEF_W-1:0];
 
-  always_ff @(posedge result_clk) begin
-    sum_data[COEF_W*stage_coefficient[STAGES-1] +: COEF_W] <=
-      (folded >= {1'b0, MODULUS}) ? COEF_W'(folded - {1'b0, MODULUS}) : folded[COEF_W-1:0];
+  // Plain enables, since the index and the residue change on the same edge as a gate's enable.
+  for (genvar j = 0; j < 4; j++) begin : g_result
+    always_ff @(posedge clk) begin
+      if (stage_valid[STAGES-1] && stage_coefficient[STAGES-1] == 2'(j)) begin
+        sum_data[COEF_W*j +: COEF_W] <= residue;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module jsa_reset_ctrl
   output logic                    cfg_reset_n,              // cfg_clk domain, synchronous
   output logic                    cfg_crossing_reset_n,     // cfg_clk domain, either reset
   output logic                    strip_reset_n,            // west strip copy for the operand bus
+  output logic                    east_reset_n,             // east strip copy, one edge after core_reset_n
   output logic [TILE_COLUMNS-1:0] tile_reset_n              // one per tile column, in the channel
 );
 
@@ -86,9 +87,15 @@ module jsa_reset_ctrl
   assign core_crossing_reset_n = core_reset_n & cfg_reset_in_core_n;
   assign cfg_crossing_reset_n = cfg_reset_n & core_reset_in_cfg_n;
 
-  // TILE RESET TREE
+  // RESET TREE
   always_ff @(posedge clk) begin
     strip_reset_n <= core_reset_n;
+  end
+
+  // The east strip sits a die's width away from the synchroniser, so it takes its own copy, placed
+  // there, rather than the core reset net itself.
+  always_ff @(posedge clk) begin
+    east_reset_n <= core_reset_n;
   end
 
   always_ff @(posedge clk) begin

@@ -8,8 +8,8 @@ module jsa_sequencer
   input  logic [1:0]               round_buffer,
   input  logic [1:0][10:0]         round_columns,
   output logic                     round_done,
-  input  logic                     sum_arrived,
-  input  logic                     sum_sent,
+  input  logic                     sum_arrived,              // from the east strip
+  input  logic                     sum_sent,                 // a cycle after the handshake
   output logic                     busy,
   input  logic                     height_request,
   input  logic                     height_write,
@@ -261,10 +261,22 @@ module jsa_sequencer
   // room for the sum. The first START of the next round follows it.
   logic [1:0] outstanding;                      // read out and not yet sent
   logic [1:0] in_flight;                        // read out and not yet in the stream out
+  logic       arrival_seen;
 
   assign read_go = round_started & last_pair & ~pair_running & ~burst_active & (outstanding != 2'd2);
   assign start_go = next_valid & next_settled & next_weighted & ~pair_running & ~burst_active &
                     ~(round_started & next_new_round);
+
+  // Both events cross the die from the east strip, and each passes a flop before it is counted:
+  // sum_sent in the stream out, the arrival here. The counts free their slots a cycle late, which
+  // only errs on the safe side.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      arrival_seen <= 1'b0;
+    end else begin
+      arrival_seen <= sum_arrived;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -272,7 +284,7 @@ module jsa_sequencer
       in_flight <= '0;
     end else begin
       outstanding <= outstanding + {1'b0, read_go} - {1'b0, sum_sent};
-      in_flight <= in_flight + {1'b0, read_go} - {1'b0, sum_arrived};
+      in_flight <= in_flight + {1'b0, read_go} - {1'b0, arrival_seen};
     end
   end
 
