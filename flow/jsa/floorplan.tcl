@@ -120,16 +120,20 @@ foreach inst [$block getInsts] {
 # stream out to the east strip, and each column's operand retiming and reset registers to the
 # channel west of its tiles. A gate joins a region when all its fenced neighbours, through nets of
 # few pins, belong to it, so that logic stays with its registers and the gates between two
-# regions stay free to sit between them. Repair and clock buffers stay free too.
-proc fence {name box pattern} {
+# regions stay free to sit between them. Regions never overlap, and a register joins the first
+# region that claims it. Legalization keeps free cells out of every region, so the place stage
+# lets them join the region in which they stand.
+proc fence {name boxes pattern} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [dict exists $::fenced $inst]} continue
     if {[regexp -- $pattern [string map {\\ {}} [$inst getName]]]} {
       $group addInst $inst
       dict set ::fenced $inst $group
@@ -139,7 +143,42 @@ proc fence {name box pattern} {
   if {!$members} {
     error "region $name: no cell matches $pattern"
   }
-  puts "region $name: $members registers"
+  puts "region $name: $members registers in [llength $boxes] boxes"
+}
+
+# The rectangles that cover a box less the holes in it, in slabs between the holes' x edges.
+proc box_less {box holes} {
+  lassign $box x0 y0 x1 y1
+  set edges [list $x0 $x1]
+  foreach hole $holes {
+    foreach x [list [lindex $hole 0] [lindex $hole 2]] {
+      if {$x > $x0 && $x < $x1} { lappend edges $x }
+    }
+  }
+  set edges [lsort -real -unique $edges]
+  set pieces {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set free [list [list $y0 $y1]]
+    foreach hole $holes {
+      lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+      if {$hole_x0 >= $right || $hole_x1 <= $left} continue
+      set remaining {}
+      foreach span $free {
+        lassign $span low high
+        if {$hole_y1 <= $low || $hole_y0 >= $high} {
+          lappend remaining $span
+          continue
+        }
+        if {$hole_y0 > $low} { lappend remaining [list $low $hole_y0] }
+        if {$hole_y1 < $high} { lappend remaining [list $hole_y1 $high] }
+      }
+      set free $remaining
+    }
+    foreach span $free {
+      lappend pieces [list $left [lindex $span 0] $right [lindex $span 1]]
+    }
+  }
+  return $pieces
 }
 
 proc gather_gates {passes} {
@@ -175,16 +214,42 @@ set fenced {}
 set core_top [expr {$core_margin + $core_height}]
 set array_east [expr {$tile_x0 + 3 * $pitch_x + $tile_width}]
 set array_top [expr {$tile_y0 + 3 * $pitch_y + $tile_height}]
-fence west_strip [list $core_margin $core_margin $west_strip $core_top] \
-  {^u_(reset_ctrl\.(?!tile_reset_n)|reg_port\.|reg_core\.|stream_in\.|weight_gen\.|sequencer\.|heights_sram_|values_sram_|weights_sram\.|operand_bus\.(launch|u_launch_gate))}
-fence east_strip [list [expr {$array_east + $channel / 2.0}] $core_margin [expr {$core_margin + $core_width}] $core_top] \
-  {^u_(reduce|stream_out)\.}
+
+# SRAM read data are held right at the pins. Each wrapper's hold register, its clock gate and read
+# flag stand in a box just past the halo of the macro's pin edge: the pin channel for the outer
+# column, the strip's west border for the inner one. Placed freely they were drawn towards the
+# sequencer, up to 210 um from the pins.
+set hold_boxes {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set west [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo}]
+  set hold_box [list $west [ord::dbu_to_microns [$box yMin]] [expr {$west + $hold_width}] [ord::dbu_to_microns [$box yMax]]]
+  set wrapper [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+  fence hold_$wrapper [list $hold_box] "^$wrapper\\.(read_data|read_pending|u_hold_gate)"
+  lappend hold_boxes $hold_box
+}
+
+# Operand bus tie-downs. A column register drives the same pin of the four tiles of its column,
+# and the point halfway between that pin in rows 0 and 3 lies, for any pin height, in the band from
+# the middle of tile row 1 to the middle of tile row 2. The column registers are held to that band
+# and the launch register to the same band at the strip's east edge. Placed freely, a third of them
+# sat in the channels between rows 0 and 1 or rows 2 and 3, up to 310 um from a tile pin.
+set band_south [expr {$tile_y0 + $pitch_y + $tile_height / 2.0}]
+set band_north [expr {$tile_y0 + 2 * $pitch_y + $tile_height / 2.0}]
+set launch_box [list [expr {$west_strip - $launch_width}] $band_south $west_strip $band_north]
+fence launch [list $launch_box] {^u_operand_bus\.(launch|u_launch_gate)}
 for {set column 0} {$column < 4} {incr column} {
   set east [expr {$tile_x0 + $column * $pitch_x - $tile_halo}]
   set west [expr {$column == 0 ? $west_strip : $east - ($pitch_x - $tile_width) + 2 * $tile_halo}]
-  fence channel_$column [list $west $tile_y0 $east $array_top] \
+  fence channel_$column [list [list $west $band_south $east $band_north]] \
     "^u_(operand_bus\\.g_column\\\[$column\\\]|reset_ctrl\\.tile_reset_n\\\[$column\\\])"
 }
+
+fence west_strip [box_less [list $core_margin $core_margin $west_strip $core_top] [concat $hold_boxes [list $launch_box]]] \
+  {^u_(reset_ctrl\.(?!tile_reset_n|east_reset_n)|reg_port\.|reg_core\.|stream_in\.|weight_gen\.|sequencer\.|heights_sram_|values_sram_|weights_sram\.)}
+fence east_strip [list [list [expr {$array_east + $channel / 2.0}] $core_margin [expr {$core_margin + $core_width}] $core_top]] \
+  {^u_(reduce\.|stream_out\.|reset_ctrl\.east_reset_n)}
 gather_gates 4
 
 # TAPS
@@ -259,12 +324,19 @@ spread_pins [concat [bus m_axis_tdata 128] m_axis_tvalid m_axis_tlast m_axis_tre
 
 set middle_channel [expr {$tile_x0 + $pitch_x + $tile_width + ($pitch_x - $tile_width) / 2.0}]
 place_south_pin clk $middle_channel $pin_layer_south
-spread_pins [concat cfg_clk cfg_rst_n reg_req reg_we [bus reg_addr 16] [bus reg_wdata 32] reg_ack [bus reg_rdata 32] \
-  {scan_in[19]} {scan_out[19]}] south [expr {$core_margin + 2.0}] [expr {$west_strip - 2.0}] $pin_layer_south
-spread_pins {core_rst_n scan_en test_mode scan_in[16] scan_out[16]} south \
-  [expr {$west_strip + 1.0}] [expr {$tile_x0 - 1.0}] $pin_layer_south
-spread_pins {scan_in[17] scan_out[17]} south [expr {$middle_channel + 1.0}] [expr {$middle_channel + 3.0}] $pin_layer_south
-spread_pins {scan_in[18] scan_out[18]} south [expr {$array_east + $channel}] [expr {$array_east + $channel + 4.0}] $pin_layer_south
+spread_pins {core_rst_n scan_en test_mode} south [expr {$west_strip + 1.0}] [expr {$tile_x0 - 1.0}] $pin_layer_south
+
+# Scan inputs are in the west half of the south edge and scan outputs in the east half. The place
+# stage stitches the core chains along one snake that starts at the west edge and ends at the
+# south of the east strip, so the core chains' inputs sit at the west end of the edge and their
+# outputs under the east strip, next to the chains' ends. The configuration chain's output
+# crosses to the middle of the edge, which its 4 ns clock covers many times over.
+spread_pins [concat {scan_in[16]} {scan_in[17]} {scan_in[18]} {scan_in[19]} cfg_clk cfg_rst_n reg_req reg_we \
+  [bus reg_addr 16] [bus reg_wdata 32] reg_ack [bus reg_rdata 32]] south \
+  [expr {$core_margin + 2.0}] [expr {$west_strip - 2.0}] $pin_layer_south
+spread_pins {scan_out[16] scan_out[17] scan_out[18]} south \
+  [expr {$array_east + $channel / 2.0 + 2.0}] [expr {$die_width - $core_margin - 2.0}] $pin_layer_south
+spread_pins {scan_out[19]} south [expr {$die_width / 2.0 + 2.0}] [expr {$die_width / 2.0 + 4.0}] $pin_layer_south
 
 # Chains 0 to 15 run through the tile rows, in on the west and out on the east at each row.
 for {set row 0} {$row < 4} {incr row} {

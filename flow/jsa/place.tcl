@@ -4,6 +4,10 @@ source flow/lib/report.tcl
 source flow/lib/checks.tcl
 
 read_db $build_dir/floorplan.odb
+set floorplan_fenced {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getGroup] ne "NULL"} { dict set floorplan_fenced [$inst getName] 1 }
+}
 read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,8 +16,49 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# Chains never mix clocks. The core flops are shared out from west to east over the core chains,
-# each as long as the others.
+# Chains never mix clocks. The flops of a clock are ordered along one snake through vertical strips
+# from west to east, north in one strip and south in the next, and the core flops are dealt out in
+# turn to the core chains. Every core chain then follows the whole snake, is as long as the others
+# and ends at the south of the east strip, beside its scan output. Strips are measured from the
+# east, so that the last one spans the strip's full height rather than the stream out alone. A
+# snake over an odd number of strips would end at the north, so the fullest strip is then split.
+proc snake {insts strip_width} {
+  set width [ord::microns_to_dbu $strip_width]
+  set placed [lsort -integer -decreasing -index 0 [lmap inst $insts { list {*}[$inst getLocation] $inst }]]
+  set strips {}
+  set strip {}
+  foreach entry $placed {
+    if {[llength $strip] && [lindex $strip 0 0] - [lindex $entry 0] > $width} {
+      set strips [linsert $strips 0 [lreverse $strip]]
+      set strip {}
+    }
+    lappend strip $entry
+  }
+  if {[llength $strip]} {
+    set strips [linsert $strips 0 [lreverse $strip]]
+  }
+
+  if {[llength $strips] % 2} {
+    set fullest 0
+    for {set index 1} {$index < [llength $strips]} {incr index} {
+      if {[llength [lindex $strips $index]] > [llength [lindex $strips $fullest]]} { set fullest $index }
+    }
+    set members [lindex $strips $fullest]
+    set half [expr {[llength $members] / 2}]
+    set strips [lreplace $strips $fullest $fullest [lrange $members 0 $half-1] [lrange $members $half end]]
+  }
+
+  set ordered {}
+  set north 1
+  foreach strip $strips {
+    set along [lsort -integer -index 1 $strip]
+    if {!$north} { set along [lreverse $along] }
+    lappend ordered {*}[lmap entry $along { lindex $entry 2 }]
+    set north [expr {!$north}]
+  }
+  return $ordered
+}
+
 set core_flops {}
 set cfg_flops {}
 foreach inst [scan_flops] {
@@ -23,23 +68,65 @@ foreach inst [scan_flops] {
     default { error "scan flop [$inst getName] has no clock port behind it" }
   }
 }
-set core_flops [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $core_flops]
+set dealt {}
+set index 0
+foreach inst [snake $core_flops $scan_strip] {
+  dict lappend dealt [lindex $core_chains [expr {$index % [llength $core_chains]}]] $inst
+  incr index
+}
 set record [open $build_dir/scan_chains.txt w]
-set total [llength $core_flops]
-set count [llength $core_chains]
-foreach chain $core_chains index [lsearch -all $core_chains *] {
-  set part [lrange $core_flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-  set length [stitch_scan_chain [order_scan_chain $part $scan_strip] "scan_in\[$chain\]" "scan_out\[$chain\]" $record]
+foreach chain $core_chains {
+  set length [stitch_scan_chain [dict get $dealt $chain] "scan_in\[$chain\]" "scan_out\[$chain\]" $record]
   puts "scan chain $chain: $length flops on clk"
 }
-set length [stitch_scan_chain [order_scan_chain $cfg_flops $scan_strip] "scan_in\[$cfg_chain\]" "scan_out\[$cfg_chain\]" $record]
+set length [stitch_scan_chain [snake $cfg_flops $scan_strip] "scan_in\[$cfg_chain\]" "scan_out\[$cfg_chain\]" $record]
 puts "scan chain $cfg_chain: $length flops on cfg_clk"
 close $record
 global_placement -incremental -density $place_density
 
 # REPAIR
+# Legalization keeps every cell outside a group out of all regions, and repair gives a new buffer
+# the group of the cell that it serves, wherever the buffer stands. Before each legalization, each
+# cell that the floorplan did not fence takes the group of the region in which it stands, or none,
+# or it is pushed up to 270 um away from where repair put it. Legalizing moves new buffers off the
+# tiles, so repair runs a second time on legal places.
+proc regroup {fenced} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [dict exists $fenced [$inst getName]]} continue
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    lassign [$inst getLocation] x y
+    foreach entry $boxes {
+      lassign $entry group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "placement: $joined unfenced cells joined the region in which they stand"
+}
+
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
+regroup $floorplan_fenced
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+regroup $floorplan_fenced
 detailed_placement
 check_stage {VDD VSS}
 

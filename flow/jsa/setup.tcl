@@ -23,6 +23,8 @@ set sram_halo 2.0
 set tile_halo 0.54
 set sram_gap 2.16                       ;# between SRAMs of one column
 set stream_gap 20.0                     ;# stream in between the SRAMs at mid-height
+set hold_width 4.0                      ;# SRAM read hold beside the pins, the pin channel less both halos
+set launch_width 8.0                    ;# operand bus launch register at the strip's east edge
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layer_side M4
