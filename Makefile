@@ -42,4 +42,15 @@ signoff-top: signoff-tile
 signoff: signoff-top
 
 # CONTINUOUS INTEGRATION
-ci: model bench mutants formal flow-ci
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS = model bench mutants formal flow-ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: make $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
