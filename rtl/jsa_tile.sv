@@ -1,4 +1,4 @@
-// Walk tile: two columns in flight on LANES multiplier lanes, with pin registers on every input.
+// Walk tile: two columns in flight on LANES multiplier lanes.
 module jsa_tile
   import jsa_pkg::*;
 (
@@ -26,7 +26,8 @@ module jsa_tile
     $fatal(1, "jsa_tile is built for LANES = 1 or 2. LANES = 3 needs a job queue shared by the lanes and a measured cycle count.");
   end
 
-  // Scan chains are stitched in the layout, and test_mode has no use inside the tile.
+  // Scan chains are stitched in the layout, and test_mode has no use inside the tile. scan_en
+  // goes to the clock gates without a pin register, since a scan flop on it would shift itself.
   assign scan_out = '0;
 
   // PIN REGISTERS
@@ -60,6 +61,8 @@ module jsa_tile
   logic [1:0]                         shadow_height_write;
   logic [1:0]                         shadow_value_write;
   logic                               pair_start;
+  logic [HEIGHT_W-1:0]                first_start_height;
+  logic [HEIGHT_W-1:0]                first_end_height;
   logic [1:0][HEIGHT_W-1:0]           start_height;
   logic [1:0][HEIGHT_W-1:0]           end_height;
   logic [1:0][EXT_W-1:0]              active_value;
@@ -90,6 +93,8 @@ module jsa_tile
     .shadow_height_write (shadow_height_write),
     .shadow_value_write  (shadow_value_write),
     .pair_start          (pair_start),
+    .first_start_height  (first_start_height),
+    .first_end_height    (first_end_height),
     .start_height        (start_height),
     .end_height          (end_height),
     .active_value        (active_value),
@@ -123,6 +128,8 @@ module jsa_tile
     .read_coefficient    (read_coefficient),
     .state_write         (state_write),
     .lane_result         (lane_result),
+    .first_start_height  (first_start_height),
+    .first_end_height    (first_end_height),
     .start_height        (start_height),
     .end_height          (end_height),
     .active_value        (active_value)

@@ -18,6 +18,8 @@ module jsa_tile_ctrl
   output logic [1:0]                         shadow_height_write,
   output logic [1:0]                         shadow_value_write,
   output logic                               pair_start,
+  input  logic [HEIGHT_W-1:0]                first_start_height,  // slot A of the shadow pair
+  input  logic [HEIGHT_W-1:0]                first_end_height,
   input  logic [1:0][HEIGHT_W-1:0]           start_height,
   input  logic [1:0][HEIGHT_W-1:0]           end_height,
   input  logic [1:0][EXT_W-1:0]              active_value,
@@ -39,10 +41,11 @@ module jsa_tile_ctrl
 );
 
   // SCHEDULE LENGTHS
-  // The final products follow step 27 at once. Slot B's indicator, state (0,1), is complete at
-  // least eight products before the end of its step 27, because states (1,0) and (1,1) take two
-  // terms or more in every step and come after it. With the four slot A products issued first,
-  // that leaves 12 cycles for the last residue of the indicator to land.
+  // The final products follow step 27 at once, with no gap. Slot B's indicator, state (0,1), has
+  // its last product issued at least eight cycles before the end of step 27, because states (1,0)
+  // and (1,1) take two terms or more in every step and are issued after it. The four slot A
+  // products go first, so slot B's indicator is read 14 cycles after that last product, and its
+  // residue lands MULT_CYCLES + FOLD_CYCLES + 4 cycles after issue.
   localparam int SLOT_BITS = 5 + COEF_SELECT_W;                 // counter bits of one slot step
   localparam int COUNT_W = SLOT_BITS + 1;
   localparam int FINAL_CYCLES = 8 * LANE_COEFS;
@@ -51,12 +54,14 @@ module jsa_tile_ctrl
   localparam int FINAL_BANK_A = (2 * INDEX_BITS - 2) % STATE_BANKS;
   localparam int FINAL_BANK_B = (2 * INDEX_BITS - 1) % STATE_BANKS;
 
-  if (PAIR_CYCLES != 1 + INDEX_BITS * STEP_CYCLES + FINAL_CYCLES + DRAIN_CYCLES) begin : g_pair_check
-    $fatal(1, "PAIR_CYCLES does not match the tile schedule");
-  end
-
-  if (MULT_CYCLES + FOLD_CYCLES > 10 || STEP_CYCLES != 1 << COUNT_W) begin : g_schedule_check
-    $fatal(1, "tile schedule needs MULT_CYCLES + FOLD_CYCLES <= 10 and STEP_CYCLES = 256 / LANES");
+  // A lane count other than 1 or 2 is refused by jsa_tile.
+  if (LANES == 1 || LANES == 2) begin : g_schedule_check
+    if (PAIR_CYCLES != 1 + INDEX_BITS * STEP_CYCLES + FINAL_CYCLES + DRAIN_CYCLES) begin : g_pair
+      $fatal(1, "PAIR_CYCLES does not match the tile schedule");
+    end
+    if (MULT_CYCLES + FOLD_CYCLES > 10) begin : g_latency
+      $fatal(1, "the final products need MULT_CYCLES + FOLD_CYCLES <= 10");
+    end
   end
 
   // OPERATION DECODE
@@ -77,7 +82,7 @@ module jsa_tile_ctrl
   assign pair_start = op_start;
 
   // SEQUENCER
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     STEPS,
     FINAL,
@@ -165,27 +170,51 @@ module jsa_tile_ctrl
     end
   end
 
-  // TERM ORDER
-  // The eight terms (c, l, a) of a step are issued sorted by destination state, so the terms of
-  // one destination follow each other and form one job. The order depends only on the height bits.
-  logic [HEIGHT_W-1:0] height_h;
-  logic [HEIGHT_W-1:0] height_e;
+  // HEIGHT BITS OF THE SLOT STEP
+  // The bits of the next slot step are registered at the end of the one before (at START from
+  // the shadow pair), so the term order below starts from flops. In step 27 the terms of state
+  // (0,0) go to (0,1) when bit 28 of e is set, so that state (0,1) ends as the indicator.
+  logic                next_slot;
+  logic [4:0]          next_step;
+  logic [HEIGHT_W-1:0] next_h;
+  logic [HEIGHT_W-1:0] next_e;
+  logic [31:0]         next_bits_h;                // padded so that every step count indexes a bit
+  logic [31:0]         next_bits_e;
   logic                bit_h;
   logic                bit_e;
   logic                merge;
+
+  always_comb begin
+    next_slot = !count_q[SLOT_BITS];
+    next_step = count_q[SLOT_BITS] ? step_q + 1'b1 : step_q;
+    next_h = start_height[next_slot];
+    next_e = end_height[next_slot];
+    if (op_start) begin
+      next_slot = 1'b0;
+      next_step = '0;
+      next_h = first_start_height;
+      next_e = first_end_height;
+    end
+  end
+
+  assign next_bits_h = {{(32-HEIGHT_W){1'b0}}, next_h};
+  assign next_bits_e = {{(32-HEIGHT_W){1'b0}}, next_e};
+
+  always_ff @(posedge clk) begin
+    if (op_start || slot_end) begin
+      bit_h <= next_bits_h[next_step];
+      bit_e <= next_bits_e[next_step];
+      merge <= next_step == 5'(INDEX_BITS - 1) && next_e[INDEX_BITS];
+    end
+  end
+
+  // TERM ORDER
+  // The eight terms (c, l, a) of a step are issued sorted by destination state, so the terms of
+  // one destination follow each other and form one job. The order depends only on the height bits.
   logic [1:0]          destination [8];
   logic [2:0]          term;
   logic                group_first;
   logic                group_last;
-
-  assign height_h = start_height[slot];
-  assign height_e = end_height[slot];
-  assign bit_h = height_h[step_q];
-  assign bit_e = height_e[step_q];
-
-  // In step 27 the terms of state (0,0) go to (0,1) when bit 28 of e is set, so state (0,1) ends
-  // as the indicator before its h bit 28 check.
-  assign merge = step_q == 5'(INDEX_BITS - 1) && height_e[INDEX_BITS];
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -239,6 +268,7 @@ module jsa_tile_ctrl
 
   // ISSUE DECODE
   typedef struct packed {
+    logic                     last;
     logic                     to_sum;
     logic [1:0]               bank;
     logic [1:0]               state;
@@ -269,7 +299,7 @@ module jsa_tile_ctrl
     weight_select_d = '0;
     job_start_d = 1'b0;
     job_last_d = 1'b0;
-    tag_d = '{to_sum: 1'b0, bank: write_bank_q, state: destination[term], coefficient: lane_coef};
+    tag_d = '{last: 1'b0, to_sum: 1'b0, bank: write_bank_q, state: destination[term], coefficient: lane_coef};
     case (phase_q)
       STEPS: begin
         if (step_q == '0) begin
@@ -280,14 +310,16 @@ module jsa_tile_ctrl
         weight_select_d[{1'b0, step_q[0], term[0], index_bit}] = 1'b1;
         job_start_d = group_first && product_index == 2'd0;
         job_last_d = group_last && product_index == 2'd3;
+        tag_d.last = job_last_d;
       end
       FINAL: begin
-        if (mask_q[slot][1] && !height_h[INDEX_BITS]) begin
+        if (mask_q[slot][1] && !start_height[slot][INDEX_BITS]) begin
           read_select_d[{final_bank, 2'd1, product_index}] = 1'b1;
         end
         weight_select_d[8 + 32'(slot)] = 1'b1;
         job_start_d = !slot && product_index == 2'd0;
         job_last_d = slot && product_index == 2'd3;
+        tag_d.last = job_last_d;
         tag_d.to_sum = 1'b1;
       end
       default: begin
@@ -360,6 +392,9 @@ module jsa_tile_ctrl
 
   // RESULT TAGS
   // A job's destination travels beside its products and meets the residue at the fold output.
+  // Writes are enabled by the tag's last flag, which has a reset, and not by the lanes' valid
+  // bits. The fold has no reset, so after a short reset its valid bits can still hold power-up
+  // values, and a reset in the middle of a pair must also drop the jobs that are in flight.
   tag_t tag_q [TAG_STAGES];
   tag_t landing;
 
@@ -367,6 +402,11 @@ module jsa_tile_ctrl
     tag_q[0] <= tag_d;
     for (int stage = 1; stage < TAG_STAGES; stage++) begin
       tag_q[stage] <= tag_q[stage-1];
+    end
+    if (!reset_n) begin
+      for (int stage = 0; stage < TAG_STAGES; stage++) begin
+        tag_q[stage].last <= 1'b0;
+      end
     end
   end
 
@@ -376,7 +416,7 @@ module jsa_tile_ctrl
     for (int bank = 0; bank < STATE_BANKS; bank++) begin
       for (int state = 0; state < 4; state++) begin
         for (int coef = 0; coef < 4; coef++) begin
-          state_write[(bank * 4 + state) * 4 + coef] = lane_valid[coef / LANE_COEFS] && !landing.to_sum
+          state_write[(bank * 4 + state) * 4 + coef] = landing.last && !landing.to_sum
             && landing.bank == 2'(bank) && landing.state == 2'(state) && landing.coefficient == COEF_SELECT_W'(coef % LANE_COEFS);
         end
       end
@@ -393,7 +433,7 @@ module jsa_tile_ctrl
     logic              sum_clk;
     logic [COEF_W-1:0] sum_q;
 
-    assign sum_write = lane_valid[coef / LANE_COEFS] && landing.to_sum && landing.coefficient == COEF_SELECT_W'(coef % LANE_COEFS);
+    assign sum_write = landing.last && landing.to_sum && landing.coefficient == COEF_SELECT_W'(coef % LANE_COEFS);
 
     jsa_clock_gate u_gate (
       .clk       (clk),
@@ -431,7 +471,7 @@ module jsa_tile_ctrl
     end
   end
 
-  // CONTRACT CHECKS
+  // CHECKS
   always @(posedge clk) begin
     if (reset_n && op_start) begin
       assert (phase_q == IDLE) else $error("OP_START less than PAIR_CYCLES after the previous START");
@@ -441,6 +481,9 @@ module jsa_tile_ctrl
     end
     if (reset_n && op_read) begin
       assert (phase_q == IDLE) else $error("OP_READ before the pair's products are in the tile sum");
+    end
+    if (reset_n && landing.last) begin
+      assert (&lane_valid) else $error("a lane result is missing where a job lands");
     end
   end
 

@@ -16,6 +16,8 @@ module jsa_tile_state
   output logic [COEF_W-1:0]                  read_coefficient,
   input  logic [FIELDS-1:0]                  state_write,
   input  logic [LANES-1:0][COEF_W-1:0]       lane_result,
+  output logic [HEIGHT_W-1:0]                first_start_height,  // slot A of the shadow pair
+  output logic [HEIGHT_W-1:0]                first_end_height,
   output logic [1:0][HEIGHT_W-1:0]           start_height,
   output logic [1:0][HEIGHT_W-1:0]           end_height,
   output logic [1:0][EXT_W-1:0]              active_value
@@ -24,9 +26,9 @@ module jsa_tile_state
   localparam int LANE_COEFS = 4 / LANES;
 
   // SHADOW PAIR
-  logic [1:0][HEIGHT_W-1:0]   shadow_start_height;
-  logic [1:0][HEIGHT_W-1:0]   shadow_end_height;
-  logic [1:0][EXT_W-1:0]      shadow_value;
+  logic [1:0][HEIGHT_W-1:0] shadow_start_height;
+  logic [1:0][HEIGHT_W-1:0] shadow_end_height;
+  logic [1:0][EXT_W-1:0]    shadow_value;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_shadow
     logic                height_clk;
@@ -62,6 +64,9 @@ module jsa_tile_state
     assign shadow_end_height[slot] = end_height_q;
     assign shadow_value[slot] = value_q;
   end
+
+  assign first_start_height = shadow_start_height[0];
+  assign first_end_height = shadow_end_height[0];
 
   // ACTIVE OPERANDS
   logic active_clk;
