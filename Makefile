@@ -28,9 +28,7 @@ mutants:
 
 # FOLD PROOF
 formal:
-	rm -rf build/formal && mkdir -p build/formal
-	cp -r formal/fold build/formal/fold
-	cd build/formal/fold && sby -f jsa_fold.sby
+	formal/fold/prove.sh build/formal/fold
 
 # SIGN-OFF
 signoff-tile:
