@@ -165,6 +165,23 @@ module jsa_tb;
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
 
+  // HANDSHAKE EDGES
+  // A handshake output may change only at a rising edge of its own clock, never when a reset pin
+  // changes between edges, since a neighbour that is not reset samples it.
+  realtime clk_rise_time = -1.0;
+  realtime cfg_rise_time = -1.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+  always @(posedge cfg_clk) cfg_rise_time = $realtime;
+
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if ($realtime > 0.0 && $realtime != clk_rise_time) fail("s_axis_tready or m_axis_tvalid changed between clk edges");
+  end
+
+  always @(reg_ack) begin
+    if ($realtime > 0.0 && $realtime != cfg_rise_time) fail("reg_ack changed between cfg_clk edges");
+  end
+
   function automatic bit clear_of_edges();
     realtime now;
     now = $realtime;
