@@ -4,12 +4,15 @@ Design review
 
 The plan was reviewed against the requirements before design work. Each
 finding below was shown on a concrete case, and ``specification.rst`` carries
-the fix. R13 and R14 came from a second review of
-the plan after the first fixes. The last column names the test or run that
-covers the finding. Bench runs are runs of the top-level testbench, and
-sign-off runs are those of the installed sign-off command, ``signoff``.
-Entries marked "later" name a run of a later stage that has not been run
-yet.
+the fix. R13 and R14 came from a second review of the plan after the first
+fixes. The last column names the test or run that covers the finding. Bench
+runs are runs of the top-level testbench ``jsa_tb``, selected by ``test=``,
+and tile bench runs are those of ``jsa_tile_tb``. The fold proof is in
+``formal/fold``, the floorplan check is ``scripts/check_floorplan.tcl``, the
+slice check is ``scripts/check_slices.tcl``, and the synthesis cell counts are
+recorded in ``runs/``. Sign-off runs are those of the installed sign-off
+command, ``signoff``. Entries marked "later" name a run of a later stage that
+has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,9 @@ yet.
      - 68-bit accumulator, six carry-save folds, a carry-propagate add, then
        the last fold and one conditional subtraction. The weight generator
        uses the same fold.
-     - formal/fold (every 68-bit input gives x mod p, canonical). Bench
-       test=edge, with all coefficients p-1 on columns with h = e = 0.
+     - Fold proof in formal/fold (every 68-bit input gives x mod p,
+       canonical). Bench test=edge, with all coefficients p-1 on columns
+       with h = e = 0.
    * - R2
      - The kit's SRAM models OR each write into the stored word. A first
        write reads back X in its zero bits, and the fourth workload round
@@ -39,7 +43,8 @@ yet.
        model in simulation and sign-off.
      - Bench test=workload (four back-to-back rounds reuse every value
        buffer and weight bank, checked bit-exact). Bench test=registers
-       (a height overwritten with 0 reads back 0).
+       (a height overwritten with each single bit in turn reads back
+       exactly).
    * - R3
      - At L = 3 with private lanes a slot step takes 44 to 48 cycles, and
        round_cycles x lanes is 60,420 to 65,800, over 60,000.
@@ -48,15 +53,16 @@ yet.
        step. L = 3 is not built, and would need a shared job queue and a
        measured cycle count.
      - Bench test=workload (FIGURE round_cycles and FIGURE lanes against
-       the goal). jsa_tile_tb test=workload (pair length).
+       the goal, measured 28,881 x 2 = 57,762). Tile bench test=workload and
+       test=pairs (pair length).
    * - R4
      - Column count, control and status sat on the cfg_clk side. A
        configuration reset alone in mid-round changed N under the
        sequencer, and a write of N was sampled unsynchronised by the core.
      - serious
      - These registers are on the core side behind the request crossing. N
-       is latched at a packet's first beat. A write of N or a height while
-       busy is refused.
+       is fixed in the cycle before a packet's first beat is accepted. A
+       write of N or a height while busy is refused.
      - Bench test=registers (writes of N and heights during a round and
        during a packet). Bench test=resets (configuration reset alone in
        mid-round).
@@ -66,11 +72,15 @@ yet.
        mid-request made the core write 0 to address 0x0000.
      - serious
      - Each reset is synchronised into the other domain and returns both
-       halves of the crossing to idle. A core-side request waits,
-       unacknowledged, and is issued afresh after the core reset.
-     - Bench test=resets (each reset alone and both, at the minimum length,
-       in every cycle of a crossing, each followed by an access in the first
-       cycle after release).
+       halves of the crossing to idle. The crossing is a four-phase handshake
+       on levels, because with toggles a core reset could let a request be
+       acknowledged with stale data, while a reset can only pull a level low.
+       A core-side request waits, unacknowledged, and is issued afresh after
+       the core reset.
+     - Bench test=crossing (a reset at every clk and cfg_clk offset of a
+       core-side register request). Bench test=resets, seeds 1 and 2 (each
+       reset alone and both, at the minimum length, each followed by an
+       access in the first cycle after release).
    * - R6
      - With synchronous resets behind a two-stage synchroniser,
        s_axis_tready stayed 1 for two edges after core_rst_n fell, so a beat
@@ -78,7 +88,8 @@ yet.
      - serious
      - No port accepts a transfer while the logic behind it is in reset. The
        asynchronous gating of the ports first chosen is replaced by R14.
-     - Bench test=resets (assertions on every port in every reset run).
+     - Bench test=resets and test=crossing (assertions on every port in
+       every reset run).
    * - R7
      - 1,024 columns of 2^18 rows end at t = 2^28, which 28 bits store as 0,
        so the last column's indicator is 0.
@@ -99,17 +110,21 @@ yet.
      - A 55 x 110 um tile at 58% holds 3,509 um2 of cells, while the flops
        and two multipliers alone take about 2,400 um2.
      - serious
-     - First tile outline of about 60 x 120 um, recomputed from the first
-       synthesis at 58%. Top about 365 x 530 um.
-     - Floorplan check in CI (utilization, aspect, channels).
+     - The tile outline is computed from the synthesised area at 58%. At
+       L = 2 it is 56.81 x 111.78 um, 59.0% placed. The top is 364.23 x
+       509.22 um.
+     - Floorplan check (outline and utilization, channels, pins, layers,
+       scan). Slice check of the tile.
    * - R10
      - The locked cell limits (54,000 and 34,000) are twice the estimates,
        so the size check passes a design far above them.
      - reported serious
      - No change. The limits are ceilings set at twice each estimate. The
        estimates of 27,000 and 17,000 remain the targets, and L is set at
-       the first synthesis to come nearest 27,000 cells a tile.
-     - Synthesis cell-count record in runs/.
+       the first synthesis to come nearest 27,000 cells a tile. That
+       synthesis gave 18,811 cells a tile at L = 2 and 22,343 for the top's
+       own logic. L = 2 stays as the nearest lane count that is built.
+     - Cell counts in runs/.
    * - R11
      - With 80 ps of skew used inside a tile, 20 ps would remain for the top
        within the block's 100 ps.
@@ -131,8 +146,10 @@ yet.
        with exactly 56 + N beats. Any other packet is discarded with
        LENGTH_ERROR set and no sum, and the block recovers at the next
        packet.
-     - Bench test=edge (short and long packets, then a good one). Bench
-       test=resets (core reset in mid-packet).
+     - Bench test=registers (short, long and non-canonical packets, then a
+       good one). Bench test=packet_reset (core reset in mid-packet, the rest
+       of the packet discarded, the next good packet right). Bench
+       test=resets (core reset during a packet).
    * - R14
      - Handshake outputs changed asynchronously at reset. The synchroniser's
        asynchronous clear gated tready, tvalid and ack directly, so a
@@ -144,5 +161,10 @@ yet.
        change only at clock edges, and a port closes at the edge at which
        the logic behind it enters reset. R6's rule still holds. The extra
        edges are included in the minimum reset lengths.
-     - Bench test=resets (handshake outputs checked at every edge and
-       between edges, resets at the minimum length).
+     - Bench test=resets and test=crossing, with the assertions that no
+       port handshakes while its logic is in reset (handshake outputs
+       checked at every edge and between edges, resets at the minimum
+       length). Every run of the top bench also fails when s_axis_tready,
+       m_axis_tvalid or reg_ack changes other than at a rising edge of its
+       own clock, and a copy with tready gated by the raw reset fails
+       test=resets.

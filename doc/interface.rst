@@ -149,15 +149,16 @@ Ports of jsa
      - in
      - 20
      - clk, cfg_clk
-     - south
-     - Scan chain inputs. Bit 4r + c is chain c of tile row r, bits 16 to 18
-       are the top's core chains and bit 19 the configuration chain, which
-       is the only one on cfg_clk.
+     - west, south
+     - Scan chain inputs. Bit 4r + c is chain c of tile row r and enters on
+       the west edge at that row. Bits 16 to 18 are the top's core chains and
+       bit 19 the configuration chain, which is the only one on cfg_clk. These
+       four enter on the south edge.
    * - scan_out
      - out
      - 20
      - clk, cfg_clk
-     - south
+     - east, south
      - Scan chain outputs, numbered as scan_in. Tied to 0 in the RTL where
        not threaded through the tiles.
 
@@ -168,8 +169,8 @@ s_axis_tready, m_axis_tvalid, m_axis_tlast and reg_ack are known (0 or 1).
 Stream in
 =========
 
-A packet carries one round. N is the value of COLUMNS at the packet's first
-beat.
+A packet carries one round. N is the value that COLUMNS holds in the clk
+cycle before the one in which the packet's first beat is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +213,16 @@ low
   packet of COLUMNS values,
 * while the skid buffer or the challenge pair buffer is full.
 
-ENABLE is checked only at packet boundaries, so clearing it does not stop a
-packet that has started. Gaps in s_axis_tvalid are allowed anywhere in a
-packet.
+ENABLE is checked only at packet boundaries, in the same cycle as N, so
+clearing it does not stop a packet that has started. Gaps in s_axis_tvalid
+are allowed anywhere in a packet.
+
+The stream in takes value beats at one per cycle. Challenge beats are taken
+at the pace of the weight generator, two per 30 cycles, so the challenge of a
+packet takes about 840 cycles. A first beat is taken only into an empty skid
+buffer with the parser idle. After the tlast of an accepted packet
+s_axis_tready is low for at least three cycles, and after the tlast of a
+discarded packet for at least two.
 
 
 Stream out
@@ -224,12 +232,15 @@ The block sends one beat for every accepted packet, in packet order. It
 carries the round sum, coefficient j in bits [32j+30:32j], bit 32j+31 = 0,
 with m_axis_tlast = 1. m_axis_tvalid does not depend on m_axis_tready. Once
 it is high it stays high, with m_axis_tdata stable, until the handshake. A
-core reset is the only exception (see below). SUMS is incremented at every handshake.
+core reset is the only exception (see below). STATUS.SUMS is incremented one
+clk cycle after every handshake.
 
 While m_axis_tready is low the output slice holds up to two sums. The
 sequencer then holds back the OP_READ of a later round, rounds stop at their
 last pair and, once the round buffers are full, s_axis_tready falls. No sum is
-lost and the order is kept.
+lost and the order is kept. The sequencer counts a sum as delivered one cycle
+after its handshake, so after back-pressure the next OP_READ can come one
+cycle later than the free slot would allow.
 
 With m_axis_tready high and no round ahead of it, the sum of a round leaves
 within ceil(N/32) x ``PAIR_CYCLES`` + 2,000 clk cycles after its tlast.
@@ -247,33 +258,34 @@ flop, and reg_rdata comes from flops and is valid in the same cycle. At the
 edge where the host samples reg_ack = 1 the port ignores reg_req. From the next
 edge a new request can be sampled, so requests can follow back to back. There
 is one request at a time. reg_rdata is meaningful only in the acknowledge
-cycle of a read.
+cycle of a read. Edges below are cfg_clk edges, and the edge that samples the
+request is edge 1.
 
-The ID register is held on the configuration side and answers one cfg_clk
-cycle after the request is sampled:
+The ID register and addresses outside the map are answered on the
+configuration side, one cfg_clk cycle after the request is sampled:
 
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
 
-   * - cfg_clk edge
+   * - Edge
      - Host
      - Port
-   * - E0
-     - reg_req = 1 with address and data, set up before E0
+   * - 1
+     - reg_req = 1 with address and data, set up before edge 1
      - Samples the request.
-   * - E1
+   * - 2
      -
-     - reg_ack = 1 and reg_rdata valid until E2.
-   * - E2
+     - reg_ack = 1 and reg_rdata valid until edge 3.
+   * - 3
      - Samples reg_ack = 1, then drops reg_req or sets up the next request.
      - reg_ack = 0. reg_req is ignored.
-   * - E3
+   * - 4
      -
      - Can sample the next request.
 
-All other registers and the heights are on the core side and are reached
-through one request crossing:
+CONTROL, STATUS, COLUMNS and the heights are on the core side and are reached
+through a four-phase request and answer crossing on two levels:
 
 .. list-table::
    :header-rows: 1
@@ -281,32 +293,55 @@ through one request crossing:
 
    * - Domain
      - Step
-   * - cfg_clk, E0
+   * - cfg_clk, edge 1
      - The request is sampled. Address, write data and direction are loaded
-       into holding flops and the request toggle flips.
-   * - clk
-     - The toggle passes two synchroniser stages. The core side makes the
-       access (a heights access waits for a free SRAM cycle), loads the read
-       data into flops and flips the return toggle.
+       into holding flops.
    * - cfg_clk
-     - The return toggle passes two synchroniser stages. At the next edge
-       reg_ack = 1 with the held read data.
+     - The request level rises, once the answer level is seen low.
+   * - clk
+     - The request level passes two synchroniser stages. The core side takes
+       the held fields and makes the access (a heights access waits for a
+       free SRAM cycle), loads the read data into flops and raises the answer
+       level in the next cycle.
+   * - cfg_clk
+     - The answer level passes two synchroniser stages. At the edge at which
+       it is seen high, reg_ack = 1 with the held read data, and the request
+       level falls.
    * - cfg_clk
      - The host samples reg_ack = 1, and the port ignores reg_req at that
        edge, as for the ID register.
+   * - clk
+     - The core side sees the request low and lowers the answer level.
 
 A core-side access is made in the core before it is acknowledged. Its latency
 depends on the phase of the two clocks and, for the heights, on the
-sequencer, and the testbench must not rely on it. It is typically three to
-five cfg_clk cycles from E0 to reg_ack. Outside resets every request is
-acknowledged within 32 cfg_clk cycles.
+sequencer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Access
+     - Edge at which the host samples reg_ack = 1
+   * - ID, unmapped address
+     - 3
+   * - CONTROL, STATUS, COLUMNS
+     - 6 or 7, depending on the phase
+   * - HEIGHT[y], SRAM free
+     - 7
+   * - HEIGHT[y], SRAM held by the sequencer
+     - at most one clk cycle later
+
+Outside resets every request is acknowledged within 32 cfg_clk cycles, and a
+host should rely only on this bound.
 
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. A read of an address
-outside the map returns 0 and a write to it is ignored. Both are
-acknowledged. Writes to RO registers and fields are ignored.
+Addresses are byte addresses of 32-bit registers, and the two low address
+bits are not decoded. An address outside the map is answered on the
+configuration side. A read of it returns 0 and a write to it is ignored. Both
+are acknowledged. Writes to RO registers and fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +371,10 @@ acknowledged. Writes to RO registers and fields are ignored.
      - HEIGHT[y]
      - core
      - Cumulative height t(y), y = 0 to 1023 (0x1000 to 0x1FFC).
+   * - any other
+     -
+     - cfg
+     - Reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +415,7 @@ acknowledged. Writes to RO registers and fields are ignored.
      - BUSY
      - RO
      - 0
-     - A packet is loading, or a round is pending or running (see below).
+     - A packet or a round is in progress (see below).
    * - STATUS
      - [1]
      - LENGTH_ERROR
@@ -400,7 +439,8 @@ acknowledged. Writes to RO registers and fields are ignored.
      - SUMS
      - RO
      - 0
-     - Round sums sent, mod 256.
+     - Round sums handed over on m_axis, mod 256, counted one clk cycle after
+       the handshake.
    * - STATUS
      - [23:16]
      - DISCARDED
@@ -421,18 +461,22 @@ acknowledged. Writes to RO registers and fields are ignored.
      - t(y), at most 2^28. The SRAM holds no reset value, and a height
        reads undefined until it is written.
 
-Bits outside the listed fields read 0. BUSY is 1 from the handshake of a
-packet's first beat until its tlast (loading), from an accepted tlast until
-the round's first START (pending), and from that START until the round's sum
-has entered the output slice (running). A sum waiting in the slice does not
-count.
+Bits outside the listed fields read 0. BUSY is 1 while any of these holds:
+
+* a beat is in the skid buffer,
+* a packet is being parsed,
+* an accepted packet waits for its last weights,
+* a round is pending or running,
+* a round's sum is on its way from the tiles to the output slice.
+
+BUSY falls one clk cycle after the sum has entered the output slice. A sum
+waiting in the slice does not count.
 
 A write of COLUMNS or HEIGHT is refused when any of these holds:
 
-* BUSY = 1, or a packet's first beat is accepted in the clk cycle in which the
-  write is made,
-* the 32-bit write value is outside 1 to 1024 (COLUMNS) or above 2^28
-  (HEIGHT).
+* BUSY = 1 in the clk cycle in which the write is made,
+* the 32-bit write value is 0 or above 1,024 (COLUMNS), or above 2^28
+  (HEIGHT). All 32 bits are compared.
 
 A refused write changes nothing, sets REFUSED and is acknowledged normally.
 COLUMNS and the heights can be read at any time.
@@ -447,13 +491,15 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - COLUMNS or HEIGHT write while a packet loads or a round is pending or
-       running
+   * - COLUMNS or HEIGHT write while BUSY = 1
      - Refused.
    * - COLUMNS or HEIGHT write and the first beat of a packet
-     - Ordered by clk edges. A write made before the edge that accepts the
-       first beat applies to that packet. A write at that edge or later is
-       refused.
+     - Ordered by clk edges. Writes are refused from the edge after the one
+       that accepts the first beat. A height written before that applies to
+       the packet's round. The packet takes N from the cycle before the one
+       in which its first beat is accepted, so a COLUMNS write that lands at
+       the accepting edge or the edge before it is made but applies from the
+       next packet on.
    * - Packet at a boundary while ENABLE = 0 or no round buffer is free
      - s_axis_tready stays low and the packet waits.
    * - CONTROL.ENABLE cleared during a packet
@@ -483,16 +529,21 @@ Resets at the ports
 ===================
 
 A port closes (s_axis_tready, m_axis_tvalid or reg_ack low) at the same
-clock edge at which the logic behind it enters reset. Every handshake output
-therefore changes only at a clock edge, and no port accepts a transfer while
-the logic behind it is in reset. Because the ready and valid flags fall just
-after that edge, a handshake can still complete at the edge itself:
+clock edge at which the logic of its domain enters reset, edge 3 after the
+pin falls. The east strip follows one edge later, while m_axis_tvalid is
+already held low. Every handshake output therefore changes only at a clock
+edge, and no port accepts a transfer while the logic behind it is in reset.
+Because the ready and valid flags fall just after that edge, a handshake can
+still complete at the edge itself:
 
 * a beat accepted at that edge or before it belongs to the interrupted
   packet, which is discarded without a tlast check and without counting,
 * a sum whose handshake falls on that edge has been delivered, and a sum
   offered but not taken is withdrawn and lost,
-* a reg_ack sampled at that edge completes its request.
+* a reg_ack sampled at that edge completes its request. This holds for a
+  core-side request too when the core is reset, because the answer level was
+  raised before the reset, and no core-side reg_ack is sampled from cfg_clk
+  edge 4.
 
 The edges themselves and the minimum reset lengths are in the reset table of
 ``specification.rst``.
@@ -508,7 +559,9 @@ The edges themselves and the minimum reset lengths are in the reset table of
    * - Stream in
      - Closed. A loading packet is lost. After release s_axis_tready stays
        low until ENABLE is written 1, and the next accepted beat is a first
-       beat.
+       beat. If the source goes on with the rest of the packet, those beats
+       form a packet of their own, which is discarded at its tlast for its
+       length.
      - Unaffected.
      - As for core_rst_n.
    * - Stream out
@@ -526,9 +579,10 @@ The edges themselves and the minimum reset lengths are in the reset table of
      - Closed until the configuration side is released.
    * - Core-side request
      - A pending or new request stays unacknowledged until the core reset
-       is released in the cfg_clk domain. It is then issued afresh and
-       acknowledged normally. A pending write can be made twice (before and
-       after the reset) with no other effect.
+       is released in the cfg_clk domain. It is then issued afresh (cfg_clk
+       edge 5 after core_rst_n rises) and acknowledged normally. A pending
+       write can be made twice (before and after the reset) with no other
+       effect.
      - A pending request is dropped and never acknowledged. A write was made
        once or not at all.
      - A pending request is dropped. A later one waits for the core as in
@@ -545,8 +599,9 @@ The edges themselves and the minimum reset lengths are in the reset table of
 The heights survive because they are held in SRAM, which has no reset. A
 request raised while the configuration side is in reset, or in the first
 cfg_clk cycle after cfg_rst_n rises, is sampled at the first edge at which
-the configuration side runs. After a core reset the host must set ENABLE
-again, and COLUMNS unless N = 1, before the next packet.
+the configuration side runs, cfg_clk edge 5. An ID request raised at the
+release is therefore acknowledged at edge 7. After a core reset the host must
+set ENABLE again, and COLUMNS unless N = 1, before the next packet.
 
 
 Ports of jsa_tile

@@ -12,7 +12,7 @@ column's folded value and adds the products into the round sum.
 The block is built in ASAP7 for a 1.06 GHz core clock. It has two levels.
 The top, ``jsa``, holds the control, the nine SRAMs and the result
 reduction. Sixteen copies of the hardened walk tile, ``jsa_tile``,
-do the arithmetic. Each tile has L multiplier lanes. We plan L = 2, which is
+do the arithmetic. Each tile has L multiplier lanes. We build L = 2, which is
 ``LANES`` in ``jsa_pkg`` and can be read from the ID register. The reference
 model in ``model/`` is bit-exact with the RTL, and every result in these
 documents is defined by it. The ports and registers are specified in
@@ -160,9 +160,9 @@ Units
      - Function
    * - Register port
      - top, cfg_clk and clk
-     - Decode and the ID register on cfg_clk. CONTROL, STATUS, COLUMNS and
-       the heights on the core side, behind one request crossing with a
-       return half.
+     - Decode, the ID register and the answer to unmapped addresses on
+       cfg_clk. CONTROL, STATUS, COLUMNS and the heights on the core side,
+       behind a four-phase request and answer crossing.
    * - Stream in
      - top
      - Skid buffer, packet parsing, canonical check, writes of the value store
@@ -182,8 +182,8 @@ Units
        register and its retiming registers.
    * - Result reduction tree
      - top, east strip
-     - Tile result registers and a pipelined tree of 15 extension adders over
-       the sixteen results.
+     - Capture register of the sixteen tile results and a pipelined tree of
+       four-input adders, 16 to 4 to 1, one coefficient per cycle.
    * - Stream out
      - top, east strip
      - Output register slice of two round sums.
@@ -196,9 +196,10 @@ Units
      - Unreduced 68-bit sum to canonical residue, one per lane.
    * - Walk state
      - tile
-     - Current and next state words of slots A and B, the active column
-       operands h, e and v of both slots and a shadow pair for the next
-       columns.
+     - Three banks of four state words that rotate over the slot steps (one
+       is written, one is read and one holds the other slot's states), the
+       active column operands h, e and v of both slots and a shadow pair for
+       the next columns.
    * - Tile control
      - tile
      - Step schedule, weight double buffer (two banks of four weights), tile
@@ -218,8 +219,9 @@ Multiply-accumulate pipeline
 Each step needs all four states of the step before, so the path from operand
 register to registered canonical residue is fixed at 9 cycles or fewer. Every
 known critical path (the 62-bit partial-product tree, the fold's
-carry-propagate add and the 124-bit state return to the operand muxes) ends at
-a register.
+carry-propagate add and the 48-to-1 state read mux in front of the operand
+registers) ends at a register. The RTL allocates the stages as follows, with
+``MULT_CYCLES`` = 2 and ``FOLD_CYCLES`` = 4:
 
 .. list-table::
    :header-rows: 1
@@ -228,22 +230,26 @@ a register.
    * - Cycle
      - Stage
    * - 1
-     - Operand registers. The selects are decoded one cycle ahead, and the
-       124-bit state return ends here.
-   * - 2, 3
-     - Partial products and compressor tree of the 62-bit product, split by a
-       register.
+     - Operand registers. The selects are decoded and registered one cycle
+       ahead, and the state read mux and the weight and value selects end
+       here.
+   * - 2
+     - Booth rows and the carry-save tree of the 62-bit product, down to a sum
+       and a carry row (``MULT_CYCLES``, first cycle).
+   * - 3
+     - Carry-propagate add of the product (``MULT_CYCLES``, second cycle).
    * - 4
-     - Final add of the product and carry-save accumulation into 68 bits. The
-       factor 3 of a wrapped term is applied here or in the operand.
+     - Accumulation into 68 bits. A wrapped term adds the product shifted by
+       one bit as a third row, so it counts three times.
    * - 5, 6
      - Six folds of the 68-bit sum in carry-save form, three in each cycle.
    * - 7
      - Carry-propagate add.
    * - 8
-     - Last small fold and the conditional subtraction of p.
+     - Last small fold and the conditional subtraction of p. The canonical
+       residue is registered here (end of ``FOLD_CYCLES``).
    * - 9
-     - Canonical residue registered into the next-state word.
+     - Residue written into the next-state word, or into the tile sum.
 
 The RTL may move stage boundaries, but the sum of its stages from operand
 register to next-state word must stay at 9 or fewer.
@@ -308,10 +314,15 @@ coefficient jobs of a step (4n products each, n from the table above) cannot
 be shared evenly, and a slot step takes 44 to 48 cycles instead of 42.7. L = 3
 would need a shared job queue and a measured cycle count.
 
-A pair of columns runs for ``PAIR_CYCLES`` = 28 x ``STEP_CYCLES`` + 48
-cycles. The 48 cycles after step 27 cover the drain of the last step, the
-final combine, the two column products (8 products a lane for each slot) and
-the addition into the tile sum.
+A pair of columns runs for ``PAIR_CYCLES`` = 28 x ``STEP_CYCLES`` +
+``MULT_CYCLES`` + ``FOLD_CYCLES`` + 4 + 32 / L cycles, which is 28 x 128 + 26
+= 3,610 at L = 2. The 26 cycles are the cycle in which START is taken, the two
+column products (8 products a lane for each slot, 16 cycles) and the drain of
+the pipeline (9 cycles). The column products follow step 27 at once and
+accumulate onto the tile sum, so no separate addition is needed. The final
+combine costs no cycle either. In step 27 the terms bound for S(0,0) go to
+S(0,1) when e_28 = 1, and the column product reads 0 as the indicator when
+h_28 = 1.
 
 
 Top operation
@@ -320,8 +331,13 @@ Top operation
 **Stream in.** A packet carries one round, the challenge and then one value
 per column. The stream enters a skid buffer. Challenge beats go to
 the pair buffer of the weight generator and value beats to the value store.
-A packet starts a round only after its tlast, and only when it has exactly the
-right length and every lane is canonical. The packet format and its checks
+The stream in takes value beats at one per cycle and challenge beats at two
+per 24 + ``MULT_CYCLES`` + ``FOLD_CYCLES`` = 30 cycles, the pace of the
+weight generator, so the challenge of a packet takes about 840 cycles. N and
+the round buffer of a packet are fixed in the cycle before its first beat is
+accepted, and ENABLE is checked in that cycle too. A packet starts a round
+only after its tlast, and only when it has exactly the right length and every
+lane is canonical. The packet format, its checks and the gaps between packets
 are given in ``interface.rst``.
 
 **Weight generator.** For each challenge pair (zr_k, zi_k) the generator forms
@@ -334,19 +350,40 @@ back while the pair buffer is full.
 In pair q, tile t (t = 4 x row + column, row 0 at the south, column 0 at the
 west) holds column y = 32q + 16s + t in slot s. A column with y >= N is sent
 with h = e = 0 and v = 0, which contributes 0. For each pair the sequencer
-sends the heights and values of the next pair's 32 columns between STARTs,
-and the weights of bit k+1 inside the window of pair-step k. The bit-0
-weights of a round's first pair are sent before its first START. START
-follows every ``PAIR_CYCLES``. When the last pair of the round is complete,
-the sequencer sends OP_READ, and the next round's first START may follow.
-Back-to-back rounds overlap, because the first pair's operands and bit-0
-weights of the next round are loaded during the last pair of the round
-before.
+sends 64 OP_HEIGHTS and OP_VALUE ops with the heights and values of the next
+pair's 32 columns. Their loader starts in the cycle after OP_START, so the
+first of them goes out two cycles after it. The four weights of bit k+1 go
+out at offsets ``STEP_CYCLES`` / 2 + 1 to ``STEP_CYCLES`` / 2 + 4 of
+pair-step k. The bit-0 weights of the next pair go
+out in pair-step 27, or at once while no pair runs, so those of a round's
+first pair are sent before its first START. Within a round each START follows
+the one before by ``PAIR_CYCLES``. When the last pair of the round is
+complete, the sequencer sends OP_READ, and the next round's first START
+follows in the next cycle. Back-to-back rounds overlap, because the first
+pair's operands and bit-0 weights of the next round are loaded during the last
+pair of the round before.
 
-**Result reduction.** The tile results are registered in the east strip and
-summed by a pipelined tree of 15 extension adders (mod p per coefficient). The
-sum goes to the stream-out slice, which holds up to two sums. While it is
-full the sequencer holds back the OP_READ of a later round.
+**Result reduction.** The sixteen tile results are captured in the east strip
+by a clock-gated register. The capture is started by the res_valid of tile
+r1_c3 alone. The tiles run in lock step, so its pulse stands for all sixteen,
+while an OR of all sixteen pulses would gather wires from across the array.
+The sum is then formed one coefficient per cycle, four cycles per sum, in a
+pipeline of four stages: select the coefficient, add groups of four tiles,
+add the four group sums, fold. The adders are plain four-input adders without
+reduction, 16 to 4 to 1. At the root one fold (2^31 = 2^24 - 1) and one
+conditional subtraction of p give the canonical residue, because the folded
+total is below 2^31 + 2^28 and so below 2p. The result register takes plain
+enables. We use this tree rather than 15 two-input modular extension adders,
+which cost 18,658 cells and took the top's own logic to 38,684 cells, over the
+locked 34,000. This tree takes about 6,500 cells and gives the same sum.
+
+**Stream out.** The output slice holds up to two sums. The sequencer holds
+back the OP_READ of a later round while two sums are outstanding, that is
+read out and not yet handed over on m_axis. The count frees its slot one
+cycle after the handshake, so under back-pressure an OP_READ can come a cycle
+later than the slot would allow. No sum is lost. The east strip, with the
+reduction tree and the slice, takes a registered copy of the core reset
+(``east_reset_n``) placed in the strip.
 
 
 Memories
@@ -395,7 +432,8 @@ own models of both macros (plain overwrite, the kit's pin names) in
 simulation and sign-off. Read data are held by the wrapper, because the kit's
 model drives X on the read port after a cycle with ce_in low. The SRAM inputs
 need hold padding at FF (about 860 inputs), placed in the strip beside the
-macros.
+macros. The read-data hold registers of each wrapper are held to a fence just
+past the pin edge of their macro.
 
 
 Clocks and modes
@@ -449,18 +487,34 @@ cfg_clk cycle after the request is sampled.
 
 Only these paths cross between clk and cfg_clk:
 
-* the request toggle of the register crossing, with the address, write data
-  and direction held stable in cfg_clk flops while it crosses,
-* the return toggle, with the read data held stable in clk flops,
+* the request level of the register crossing, raised on the cfg_clk side,
+  with the address, write data and direction held stable in cfg_clk flops
+  while it crosses,
+* the answer level, raised on the core side, with the read data held stable
+  in clk flops,
 * each reset into the other domain.
 
-Each toggle passes a two-stage synchroniser (``jsa_sync``) whose first stage
-is a non-scan kit flop. The held data are sampled only after the toggle has
-been seen, so they are stable when taken.
+The crossing is a four-phase handshake on these two levels. The request rises
+only while the answer is seen low, and the request completes when the answer
+is seen high. The request then falls, and the answer falls once the core side
+sees it low. Each level passes a two-stage synchroniser (``jsa_sync``) whose
+first stage is a non-scan kit flop. The held data are sampled only after the
+level has been seen, so they are stable when taken (a qualified crossing).
+
+Levels are used rather than toggles because of resets. With toggles, a core
+reset cleared the return toggle 3 to 4 ns after the pin fell, while the
+cfg_clk half learnt of the reset only 3 to 4 cfg_clk edges later. A request
+issued in that window could be acknowledged with stale data. A reset can only
+pull a level low, and so it never completes a request. Both halves of the
+crossing are reset by either reset, and a request pending on the cfg_clk side
+is issued again once the core reset has been released there.
 
 Clock gates are ICG cells of the LVT library behind the wrapper
 ``jsa_clock_gate``, with the test enable on scan_en. Wide registers that load
-rarely are gated.
+rarely are gated. The stream-out registers take plain enables instead,
+because their enables come from m_axis_tready, whose 380 ps input delay
+leaves too little of the cycle for a clock gate. The result register of the
+reduction tree takes plain enables as well.
 
 
 Resets
@@ -482,7 +536,10 @@ asynchronous clears inactive, so scan controls the internal resets.
 The core reset reaches the tiles through a registered tree: a register in the
 west strip, one in the channel west of each tile column and the tile's own
 pin register. A tile enters and leaves reset 3 clk edges after the top's core
-logic.
+logic. The east strip (reduction tree and stream-out slice) takes its own
+registered copy of the core reset, ``east_reset_n``, and enters and leaves
+reset one clk edge after the rest of the core. m_axis_tvalid keeps the core
+reset itself, so it closes with the other ports.
 
 Edges are counted from the first edge of the named clock after the pin
 changes. Where a pin change falls inside the setup window of that first edge,
@@ -496,56 +553,79 @@ the pin changing away from an edge, the first figure holds.
    * - Event
      - core_rst_n
      - cfg_rst_n
-   * - Internal reset of the own domain asserted, after the pin falls
+   * - Internal reset of the own domain low, after the pin falls
      - clk edge 2 (3)
      - cfg_clk edge 2 (3)
-   * - Logic of the own domain in reset and its ports closed
+   * - Logic and port flags of the own domain reset. A handshake can still
+       complete at this edge.
      - clk edge 3 (4)
      - cfg_clk edge 3 (4)
-   * - Copy in the other domain asserted
-     - cfg_clk edge 2 (3)
-     - clk edge 2 (3)
-   * - Internal reset of the own domain released, after the pin rises
+   * - Port flags sampled low from
+     - clk edge 4 (5)
+     - cfg_clk edge 4 (5)
+   * - East strip reset
+     - clk edge 4 (5)
+     -
+   * - Tile logic reset
+     - clk edge 6 (7)
+     -
+   * - Half of the crossing in the other domain reset
+     - cfg_clk edge 3 (4)
+     - clk edge 3 (4)
+   * - No core-side reg_ack sampled from
+     - cfg_clk edge 4 (5)
+     -
+   * - Internal reset of the own domain high, after the pin rises
      - clk edge 4 (5)
      - cfg_clk edge 4 (5)
    * - First edge at which the own domain runs
      - clk edge 5 (6)
      - cfg_clk edge 5 (6)
-   * - Copy in the other domain released
-     - cfg_clk edge 4 (5)
-     - clk edge 4 (5)
+   * - First edge at which the east strip runs
+     - clk edge 6 (7)
+     -
+   * - First edge at which the tiles run
+     - clk edge 8 (9)
+     -
+   * - First edge at which the other domain's half of the crossing runs
+     - cfg_clk edge 5 (6)
+     - clk edge 5 (6)
    * - Minimum time low
      - 16 clk cycles (15.1 ns) and 3 cfg_clk cycles
      - 4 cfg_clk cycles (16 ns) and 16 clk cycles
 
 These cycle counts are those of the RTL and are checked by the reset runs of
-the testbench.
+the testbench. After a core reset, a request pending on the cfg_clk side is
+issued again at the first cfg_clk edge at which its half of the crossing
+runs.
 
-The minimum lengths follow from the request crossing. Both of its halves must
-be idle at one time, or the half that leaves reset first sees the other
-half's old toggle. The half in the slower domain enters reset at most 4
-cfg_clk edges (16 ns) after the pin falls. The half in the faster domain
-leaves reset no earlier than 4 clk periods (3.8 ns) after the pin rises. The
-pin must therefore stay low for at least 16 - 3.8 = 12.2 ns, and the lengths
-above leave about 3 ns of margin. A shorter pulse still resets both domains,
-because the asynchronous clears catch it, but it can leave the crossing out
-of step and is not allowed. The tile tree passes the reset pulse unchanged
-in length, so it adds no length of its own. The outcome of each reset at the
-ports is given in ``interface.rst``.
+The minimum lengths keep both halves of the request crossing in reset at one
+time, so both levels are low together and the crossing restarts from idle.
+The half in the slower domain enters reset at most 4 cfg_clk edges (16 ns)
+after the pin falls. The half in the faster domain leaves reset no earlier
+than 4 clk periods (3.8 ns) after the pin rises. The pin must therefore stay
+low for at least 16 - 3.8 = 12.2 ns, and the lengths above leave about 3 ns of
+margin. Any shorter pulse is still caught by the asynchronous clears and gives
+each domain at least two edges of internal reset, but it is outside the rule
+and is not allowed. The tile tree passes the reset pulse unchanged in length,
+so it adds no length of its own. The outcome of each reset at the ports is
+given in ``interface.rst``.
 
 
 Scan
 ====
 
-Every flop is a scan flop except these fourteen, all in the top:
+Every flop is a scan flop except these fourteen, all in the synchroniser
+wrappers of the top:
 
-* the two stages of each of the four reset synchronisers, which need an
-  asynchronous clear that the kit's scan flops lack,
-* the first flop after each reset synchroniser, which samples a signal that
-  falls asynchronously,
-* the first stage of the two toggle synchronisers (request toggle in the clk
-  domain, return toggle in the cfg_clk domain), which samples the other
-  clock's signal.
+* the two stages of each of the four reset synchronisers, eight
+  DFFASRHQNx1, which need an asynchronous clear that the kit's scan flops
+  lack,
+* the first flop after each reset synchroniser, four DFFHQNx1, which sample
+  a signal that falls asynchronously,
+* the first stage of the request and answer synchronisers (request level in
+  the clk domain, answer level in the cfg_clk domain), two DFFHQNx1, which
+  sample the other clock's signal.
 
 A tile has ``TILE_SCAN_CHAINS`` = 4 chains, all on clk. The top has
 ``TOP_SCAN_CHAINS`` = 20 chains. Chain 4r + c runs through chain c of the four
@@ -553,9 +633,11 @@ tiles of row r, from west to east. Chains 16 to 18 hold the top's core flops,
 and chain 19 holds the configuration flops, so no chain mixes clocks. In the
 RTL the tile's scan_in is unread and its scan_out tied to 0, and the top
 threads chains 0 to 15 through the tiles. The chains are stitched in the
-layout by location. From the flop estimates below, a tile chain has about
-1,350 flops and a top chain through a row about 5,400, which takes about 27 us
-to load at 200 MHz.
+layout by location. The kit's scan flop has only a QN output, so every stage
+inverts the scan data. The flow records the polarity of each flop and ends an
+odd-length chain in an inverter, so scan_out repeats scan_in. With 4,865
+flops a tile chain holds about 1,216 flops, and a top chain through a row
+about 4,860, which takes about 24 us to load at 200 MHz.
 
 
 Floorplan
@@ -564,31 +646,52 @@ Floorplan
 Tile
 ----
 
-The tile outline starts at about 60 x 120 um (width x height), twice as tall
-as wide, at 58% utilization. This gives 4,176 um2 of cells. About 5,400 scan
-flops at 0.3645 um2 take 1,968 um2 of that, so the outline is recomputed from
-the first synthesis at 58%.
+The tile outline is computed at run time from the synthesised cell area, plus
+the growth of the flops into scan flops and the tap cells, at 58% utilization
+and twice as tall as wide. At L = 2 the die is 56.81 x 111.78 um (width x
+height), with a core of 54.65 x 109.62 um in 406 rows. The cells fill 57.6% of
+the core at floorplan and 59.0% once placed.
 
-The operand bus, rst_n, scan_en, test_mode and scan_in enter on the west
-edge, and the clock pin sits at the middle of the west edge. res_data,
-res_valid and scan_out leave on the east edge. The data flow is west to east:
-pin registers, shadow operands and weight banks, the lanes, the state words,
-the tile sum and the result register at the east edge.
+Every signal pin is on M4. The operand bus, rst_n, scan_en, test_mode and
+scan_in enter on the west edge, and the clock pin sits at the middle of the
+west edge. res_data, res_valid and scan_out leave on the east edge. Each bit of
+op_data and res_data is level with the band of its bit (below). The data flow
+is west to east, from the pin registers through the lanes and the state words
+to the result register at the east edge.
 
-The operand, accumulator and state registers are placed by the slice script in
-bit-ordered columns beside the lanes, bit 0 at the south end, and the logic is
-placed around them. After routing a script checks that every sliced register
-is within 1.5 um of its site. Signals route on M1 to M5.
+The registers of the datapath words are placed by bit. The core height is cut
+into 31 bands, bit 0 at the south, and each band holds that bit of all four
+coefficients. This keeps the 48-to-1 state read mux and the operand muxes of
+the lanes local. The slice script places the sliced registers before global
+placement, in columns from west to east:
+
+* the operand bus pin registers (op_data_q),
+* the accumulator of lane 0,
+* the operand registers of lane 0,
+* the state words,
+* the operand registers of lane 1,
+* the accumulator of lane 1,
+* the result register.
+
+The logic is placed around them. After routing a script checks that every
+sliced register is within 1.5 um of its site. Signals route on M2 to M5.
 
 Top
 ---
 
-The top is about 365 x 530 um. From west to east it holds the west strip
-(60 um), five vertical channels of 10 um, four tile columns of 60 um and the
-east strip (15 um), 60 + 50 + 240 + 15 = 365 um. From south to north it holds
-five horizontal channels of 10 um and four tile rows of 120 um,
-50 + 480 = 530 um. The channels carry only routing, repeaters, clock buffers,
-the operand-bus retiming registers and the reset-tree registers.
+The top die is 364.23 x 509.22 um. From west to east it holds the west strip
+(72 um), a channel of 10 um, four tile columns of 56.81 um with three channels
+between them, another channel of 10 um and the east strip (15 um), 72 + 10 +
+227.24 + 30 + 10 + 15 = 364.24 um before rounding to the site grid. From
+south to north it holds a margin of 24 um for the clock, reset and register
+port entry, four tile rows of 111.78 um with three channels and a margin of
+8 um, 24 + 447.12 + 30 + 8 = 509.12 um before rounding to the row grid. The
+tile pitches are rounded down to the site, row and track grids, so the
+channels come to 9.72 um between tile columns and 9.18 um between tile rows.
+The west strip is 72 um wide rather than 60 um, because at 60 um the weight
+generator and the stream-in logic were squeezed beside the SRAMs. The
+channels carry only routing, repeaters, clock buffers, the operand-bus
+retiming registers and the reset-tree registers.
 
 .. list-table::
    :header-rows: 1
@@ -598,19 +701,22 @@ the operand-bus retiming registers and the reset-tree registers.
      - Content
    * - West strip
      - The nine SRAMs in two columns along the west edge, mirrored so that
-       their pins (one edge, M4) face east. The fakeram_256x128 is 16.72 x
-       84 um and the fakeram7_256x32 is 8.36 x 42 um. The four value SRAMs
-       form the outer column, two south and two north of the stream-in
-       pins. The weight SRAM and the four heights SRAMs form the inner
-       column, the heights to the south. The stream in, weight generator,
-       sequencer, core side of the register port and the launch register lie
-       east of the macros. The register port and the cfg_clk domain sit at
-       the south end, next to their pins.
+       their pins (one edge, M4) face east, with a 20 um gap at mid-height
+       for the stream in. The fakeram_256x128 is 16.72 x 84 um and the
+       fakeram7_256x32 is 8.36 x 42 um. The four value SRAMs form the outer
+       column, two south and two north of the gap. The weight SRAM (south of
+       the gap) and the four heights SRAMs (north of it) form the inner
+       column. The read-data hold registers sit in fences beside each SRAM's
+       pin edge. The stream in, weight generator, sequencer, register port
+       and the launch register lie east of the macros. The register port
+       and the cfg_clk domain are meant to sit at the south end, next to
+       their pins, but are currently placed at mid-height (open).
    * - Tile array
-     - 4 x 4 tiles with the channels above. Row 0 is at the south and column
-       0 at the west.
+     - 4 x 4 tiles, all in R0, with the channels above. Row 0 is at the
+       south and column 0 at the west.
    * - East strip
-     - Tile result registers, the reduction tree and the stream-out slice.
+     - Capture register of the tile results, the reduction tree, the
+       stream-out slice and the register of ``east_reset_n``.
 
 .. list-table::
    :header-rows: 1
@@ -619,14 +725,17 @@ the operand-bus retiming registers and the reset-tree registers.
    * - Edge
      - Pins
    * - West
-     - s_axis\_* at mid-height, between SRAMs.
+     - s_axis\_* at mid-height, in the gap between the SRAMs. scan_in[0] to
+       scan_in[15], four at the middle of each tile row.
    * - East
-     - m_axis\_* at mid-height.
+     - m_axis\_* at mid-height. scan_out[0] to scan_out[15], four at the
+       middle of each tile row.
    * - South
      - clk at the south end of the middle vertical channel. cfg_clk,
-       cfg_rst_n, core_rst_n and reg\_* at the south end of the west strip.
-       scan_en and test_mode enter here too, with scan_in in the west half
-       and scan_out in the east half.
+       cfg_rst_n, reg\_* and scan_in[16] to scan_in[19] under the west
+       strip. core_rst_n, scan_en and test_mode under the channel between
+       the west strip and the tiles. scan_out[16] to scan_out[19] in the
+       east half.
    * - North
      - None.
 
@@ -634,16 +743,19 @@ The operand bus (124 data bits, op code, slot, index and one select line per
 tile) leaves the west strip from the launch register, passes a retiming
 register in the channel west of each tile column and is registered at the
 tile's pins. Every tile sees an op three cycles after launch, so all tiles run
-in lock step. Tile results are registered at the tile's east edge and again
-in the east strip. No top-level path crosses more than about 290 um between
-registers. Long wires run on M6 and M7 over the tiles, with repeaters in the
-channels. The top routes signals on M1 to M7, and M8 and M9 carry only power.
+in lock step. A column register drives the same pin of the four tiles in its
+column, so the column registers are held to the band between the middles of
+tile rows 1 and 2, and the launch register to the same band at the east edge
+of the west strip. Tile results are registered at the tile's east edge and
+again in the east strip. No top-level path crosses more than about 290 um
+between registers. Long wires run on M6 and M7 over the tiles, with repeaters
+in the channels. The top routes signals on M2 to M7, and M8 and M9 carry only
+power.
 
 The clk trunk runs north from the port up the middle vertical channel,
 branches along the middle horizontal channel and runs along each vertical
 channel to the tile clock pins and the strips. Clock buffers sit only in
-channels and strips. The cfg_clk tree stays in the south end of the west
-strip.
+channels and strips. The cfg_clk tree stays in the west strip.
 
 
 Power grid
@@ -656,9 +768,10 @@ their drops add:
 * 2.0% in the top, from the bumps to the tile pins and to the cells and SRAMs
   of the strips.
 
-The tile has M1 and M2 rails on the cell rows and M5 straps, which are its
-supply pins. The top has an M8 and M9 mesh, M6 and M7 straps that reach the
-tiles' M5 pins and the strips, and M5 straps over the SRAMs' M4 supply pins.
+The tile has M1 and M2 rails on the cell rows and M5 straps (0.12 um wide at a
+5.4 um pitch), which are its supply pins. The top has an M8 and M9 mesh, M6
+and M7 straps that reach the tiles' M5 pins and the strips, and M5 straps
+over the SRAMs' M4 supply pins. Its own supply pins are on M9.
 The top is fed as the die feeds it, from bumps at a 50 um pitch for each rail,
 each bump a source on the M9 strap under it. For the analysis each
 fakeram_256x128 draws 2.0 mW and each fakeram7_256x32 0.7 mW, 12.8 mW for the
@@ -707,77 +820,71 @@ script measures every figure in the table.
 Throughput and size
 ===================
 
-At L = 2 a pair of columns takes ``PAIR_CYCLES`` = 28 x 128 + 48 = 3,632
-cycles in every tile, so a tile finishes a column every 1,816 cycles. A round
-takes ceil(N/32) pairs. A 256-column round is therefore 8 pairs, 29,056
-cycles, plus a small overhead per round for OP_READ and the turnaround to the
-next START. This leaves 944 cycles within the 30,000-cycle target. At L = 1 a
-pair takes 7,216 cycles and the same round 57,728.
+At L = 2 a pair of columns takes ``PAIR_CYCLES`` = 3,610 cycles in every
+tile, so a tile finishes a column every 1,805 cycles. Back to back, a round
+takes ceil(N/32) x ``PAIR_CYCLES`` + 1 cycles, and the extra cycle is the
+OP_READ. A 256-column round is therefore 8 pairs and 28,881 cycles, which
+leaves 1,119 cycles within the 30,000-cycle target. At L = 1 a pair takes
+28 x 256 + 42 = 7,210 cycles and the same round 57,681.
+
+The testbench measures these round periods at L = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Pairs
+     - Round period (cycles)
+   * - 40
+     - 2
+     - 7,221
+   * - 256
+     - 8
+     - 28,881
+   * - 512
+     - 16
+     - 57,761
+
+From idle, OP_START follows 70 cycles after a round is ready, and
+m_axis_tvalid rises 16 cycles after OP_READ. With N > 512 a packet loads only
+when no round is pending or running, so each round adds the load time of its
+packet, about 1,400 cycles at N = 513.
 
 The workload run of the testbench streams four back-to-back 256-column rounds.
 It prints FIGURE round_cycles, the mean interval between round sums after the
 first, and FIGURE lanes, read from the ID register. The goal is round_cycles x
-lanes at most 60,000, which the overhead above must fit at either lane count.
-Loading the next packet (312 beats) and forming its weights (28 extension
-products) take far less than a round, so back-to-back rounds do not wait for
-the stream in.
+lanes at most 60,000, and the run measures 28,881 x 2 = 57,762. Loading the
+next packet (312 beats, about 840 cycles of challenge and 256 of values) and
+forming its weights take far less than a round, so back-to-back rounds do not
+wait for the stream in.
 
-The estimates are about 27,000 cells per tile and about 17,000 for the top's
-own logic, about 450,000 cells in all. The lane count is set at the first
-synthesis to come nearest 27,000 cells a tile, and that synthesis' cell
-counts are recorded in ``runs/``. The flop estimates at L = 2 are:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Tile
-     - Flops
-   * - Pin registers (op bus, reset)
-     - 132
-   * - State words, two slots, current and next (2 x 2 x 4 x 124)
-     - 1,984
-   * - Column operands h, e, v, active and shadow (2 x 2 x 182)
-     - 728
-   * - Weight double buffer (2 x 4 x 124)
-     - 992
-   * - Two lanes (operands, product split, accumulator, fold stages)
-     - about 1,200
-   * - Tile sum and result register
-     - 249
-   * - Schedule and control
-     - about 100
-   * - Total
-     - about 5,400
+The plan estimated about 27,000 cells per tile and about 17,000 for the top's
+own logic, against locked ceilings of 54,000 and 34,000. The lane count was
+to be set at the first synthesis to come nearest 27,000 cells a tile. That
+synthesis gave the counts below, which are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
 
-   * - Top
+   * - Level
+     - Cells
      - Flops
-   * - Operand bus launch and four retiming registers, reset tree
-     - about 690
-   * - Skid buffer and challenge pair buffer
-     - about 510
-   * - Weight generator lane and weight staging
-     - about 700
-   * - Sequencer and dispatch registers
-     - about 300
-   * - SRAM read-data hold (4 x 32 + 5 x 128)
-     - 768
-   * - Tile result registers in the east strip (16 x 125)
-     - 2,000
-   * - Reduction tree pipeline (up to 15 x 124)
-     - about 1,860
-   * - Stream-out slice (2 x 129)
-     - 258
-   * - Register port, crossing and synchronisers
-     - about 250
-   * - Total
-     - about 7,300
+     - Cell area
+   * - Tile at L = 2, synthesis
+     - 18,811
+     - 4,865
+     - 3,061 um2
+   * - Tile at L = 2, placed
+     - 19,566 and 1,220 taps
+     -
+     -
+   * - Top, own logic, synthesis
+     - 22,343
+     - 6,931
+     -
 
-The result registers and the reduction tree are the largest share of the
-top, and the tree alone holds 60 modular adders. The top's count may
-therefore come out above the 17,000-cell estimate, and the first synthesis
-decides.
+The tile came to 15,616 cells before the weak full adder FAx1 was barred in
+synthesis. L = 2 stays, because it is the nearest lane count that is built.
+L = 3 would need the shared job queue and a measured cycle count, and neither
+exists. The top's own logic is above its estimate and within its ceiling. In
+all, synthesis gives 16 x 18,811 + 22,343 = 323,319 cells.
