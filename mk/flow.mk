@@ -130,7 +130,8 @@ jsa-check: $(TOP_BUILD)/place.def
 	$(CHECK_ENV) CHECK_LEVEL=jsa CHECK_DEF=$(TOP_BUILD)/place.def CHECK_LEFS="$(TOP_LEFS)" \
 	  $(CHECK_TOOL) scripts/check_floorplan.tcl
 
-jsa-early: $(TOP_BUILD)/place.def
+# The sign-off command reads the tile's views at every corner.
+jsa-early: $(TOP_BUILD)/place.def $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/jsa_tile_$(corner).lib)
 	signoff run signoff/jsa.toml --early $(TOP_BUILD)/place.def
 
 jsa-picture: $(TOP_BUILD)/place.def
