@@ -52,9 +52,10 @@ def random_heights(rng):
     return h, e
 
 
-def make_record(identifier, challenges, columns):
+def make_record(identifier, challenges, columns, bit_weights=None):
     """columns: list of (h, e, v), two per pair, slot A first."""
-    bit_weights = model.round_weights(challenges)
+    if bit_weights is None:
+        bit_weights = model.round_weights(challenges)
     total = model.ZERO
     for h, e, v in columns:
         total = model.add(total, model.multiply(v, model.indicator(h, e, bit_weights)))
@@ -88,6 +89,12 @@ def pair_records():
                                 (0xFFFFFFF, 0x0000001, random_element(rng))]))
     records.append(make_record(0x00120005, random_challenges(rng),
                                [(12345, 67890, model.ZERO), (1, 2, model.ONE)]))
+    # Weights of p - 1 in every coefficient leave states near p after step 0, so a step-1 job
+    # of three terms sums past 2^66.6 and reaches the top bits of the fold.
+    heavy = [(ALL_MAX,) * 4] * model.INDEX_BITS
+    records.append(make_record(0x00120006, None,
+                               [(0, top, ALL_MAX), (0x5555555, 0xAAAAAAA, ALL_MAX),
+                                (3, 0xFFFFFFC, ALL_MAX), (top - 1, top, ALL_MAX)], heavy))
     return records
 
 
