@@ -1322,6 +1322,50 @@ module jsa_tb;
     clear_status();
   endtask
 
+  // Gives the packet up when the port has not taken its first beat within limit cycles.
+  task automatic expect_start(input int limit, input string what);
+    longint start;
+    start = clk_cycle;
+    while (packet_position == 0 && clk_cycle - start < limit) @(posedge clk);
+    if (packet_position == 0) begin
+      fail($sformatf("%s: first beat not taken within %0d cycles", what, limit));
+      stream_abort = 1;
+      while (source_busy) @(posedge clk);
+      stream_abort = 0;
+    end
+  endtask
+
+  // A packet of more than 512 columns holds both round buffers, so its discard must free both before the
+  // next one can start. The long packet is 2048 beats over the right length, a whole wrap of any beat
+  // counter up to 11 bits, and its bad lane lies past that point.
+  task automatic discards_over_half();
+    int columns;
+    columns = 600;
+    reg_write(ADDR_COLUMNS, 32'(columns));
+    columns_shadow = columns;
+
+    build_packet();
+    set_packet_length(5);
+    send_bad_packet(1, 0);
+    repeat (50) @(posedge clk);
+    check_status("short packet over 512 columns");
+    clear_status();
+
+    build_packet();
+    set_packet_length(2048 + CHALLENGE_BEATS + columns);
+    packet[2048 + CHALLENGE_BEATS + 40][95] = 1'b1;
+    fork
+      send_bad_packet(1, 1);
+      expect_start(400, "packet after the discard of one over 512 columns");
+    join
+    repeat (50) @(posedge clk);
+    check_status("long packet over 512 columns");
+    clear_status();
+
+    reg_write(ADDR_COLUMNS, 32'(round_columns));
+    columns_shadow = round_columns;
+  endtask
+
   task automatic registers_discards();
     for (int kind = 0; kind < 14; kind++) begin
       build_packet();
@@ -1349,6 +1393,7 @@ module jsa_tb;
       check_status($sformatf("discarded packet kind %0d", kind));
       clear_status();
     end
+    discards_over_half();
     send_round();
     wait_idle("good packet after discards");
     check_status("good packet after discards");
