@@ -60,3 +60,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains 16 to 19 are stitched after the first placement"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "jsa_reg_core"
+text = ["default: begin"]
+reason = "state has seven named codes in three bits and is loaded only with named codes after its reset, so the eighth code never occurs"
+
+[[coverage.exclude]]
+module = "jsa_reg_port"
+text = ["default: begin"]
+reason = "state has three named codes in two bits and is loaded only with named codes after its reset, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "jsa_weight_gen"
+text = ["default: begin"]
+reason = "state has three named codes in two bits and is loaded only with named codes after its reset, so the fourth code never occurs"
