@@ -24,7 +24,7 @@ bench:
 
 mutants:
 	signoff run signoff/jsa_tile.toml --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/jsa_tile.mutants
-	signoff run signoff/jsa.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/jsa.mutants
+	signoff run signoff/jsa.toml --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/jsa.mutants
 
 # FOLD PROOF
 formal:
