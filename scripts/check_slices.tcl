@@ -15,8 +15,15 @@ set sites [open $::env(CHECK_SITES)]
 set count 0
 set worst 0.0
 set far {}
+set unread 0
 foreach line [split [read $sites] "\n"] {
-  if {[llength $line] != 3} continue
+  if {[string trim $line] eq ""} continue
+  if {[catch {llength $line} words] || $words != 3 || ![string is double -strict [lindex $line 1]] \
+      || ![string is double -strict [lindex $line 2]]} {
+    lappend far "line not understood: $line"
+    incr unread
+    continue
+  }
   lassign $line name x y
   incr count
   set inst [$block findInst $name]
@@ -36,7 +43,7 @@ close $sites
 puts [format "sliced registers %d, furthest %.3f um from its site" $count $worst]
 foreach line [lrange $far 0 19] { puts "FAIL $line" }
 if {$count == 0 || [llength $far]} {
-  puts "SLICE CHECK FAILED: [llength $far] of $count registers"
+  puts "SLICE CHECK FAILED: [expr {[llength $far] - $unread}] of $count registers, $unread lines not understood"
   exit 1
 }
 puts "SLICE CHECK PASSED"
