@@ -93,10 +93,14 @@ def edge_records():
 
 def large_records():
     rng = random.Random(1003)
+    # Each record keeps the heights of the one before and adds columns, so the bench writes only the
+    # new heights. The 1024 columns restart low at column 513 and end at 2^28.
+    half = spread_heights(rng, 512, False)
+    heights_513 = half + [rng.randrange(half[-1], HEIGHT_LIMIT + 1)]
+    heights_1024 = heights_513 + spread_heights(rng, 511, True)
     records = []
-    for index, (count, full) in enumerate([(512, False), (513, False), (1024, True)]):
-        heights = spread_heights(rng, count, full)
-        values = [random_element(rng) for _ in range(count)]
+    for index, heights in enumerate([half, heights_513, heights_1024]):
+        values = [random_element(rng) for _ in heights]
         records.append(make_record(0x00030000 + index, heights, random_challenges(rng), values))
     return records
 
