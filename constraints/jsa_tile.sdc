@@ -1,4 +1,4 @@
-set mode func
+set mode layout
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -18,15 +18,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Functional mode holds the scan enable and test mode low. Every flop then captures its functional data.
 if {$mode eq "shift"} {
   # Shift mode holds both high, so every flop takes its scan input and the clock gates stay open.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode eq "func"} {
+  # Functional mode holds the scan enable and test mode low. Every flop then captures its functional data.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
+# The layout leaves both free, so that repair buffers their nets and pads hold on the shift paths.
 
 # OCV
 set_timing_derate -early -cell_delay 0.95
@@ -62,3 +63,10 @@ set_input_delay {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# TEST CONTROLS IN LAYOUT
+# Only the layout times the scan enable and test mode, which the sign-off modes hold constant.
+if {$mode eq "layout"} {
+  set_input_delay {*}$outside -max 600 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+}

@@ -24,6 +24,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan chain $chain: $length flops"
 }
 close $record
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
 global_placement -incremental -density $place_density
 
 # REPAIR

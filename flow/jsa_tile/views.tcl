@@ -8,10 +8,10 @@ file mkdir $view_dir
 # VIEWS
 # The views are written without the ports' driving cell, which the top replaces by its own cells.
 set ::writing_views 1
-read_db $build_dir/place.odb
+set ::clock_tree_built 1
+read_db $build_dir/final.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner eq "SS"} {

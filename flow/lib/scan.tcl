@@ -82,7 +82,7 @@ proc stitch_scan_chain {ordered scan_in_name scan_out_name record} {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      set previous [odb::dbNet_create $block "[string map {[ _ ] _} [$inst getName]]_scan"]
       [$inst findITerm QN] connect $previous
     }
     puts $record "$scan_in_name $position [$inst getName] [expr {$position % 2}]"
@@ -96,10 +96,12 @@ proc stitch_scan_chain {ordered scan_in_name scan_out_name record} {
     $out_term disconnect
     remove_dangling_net $old_net
   }
-  set out_net [odb::dbNet_create $block "${scan_out_name}_net"]
+  # Names without brackets, which parasitics files would otherwise have to escape.
+  set stem [string map {[ _ ] {}} $scan_out_name]
+  set out_net [odb::dbNet_create $block "${stem}_net"]
   $out_term connect $out_net
   set cell [expr {$position % 2 ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-  set driver [odb::dbInst_create $block [$db findMaster $cell] "${scan_out_name}_driver"]
+  set driver [odb::dbInst_create $block [$db findMaster $cell] "${stem}_driver"]
   [$driver findITerm A] connect $previous
   [$driver findITerm Y] connect $out_net
   return $position
