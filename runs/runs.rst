@@ -25,6 +25,7 @@ committed. The records beside this table describe the runs that decided somethin
 - ``tile-placement-full-adder.rst``: the weak full adder and the accumulator loop.
 - ``top-placement-closure.rst``: the top from -807 ps to +32 ps.
 - ``top-mutants-gated-result.rst``: the mutation run and the gated result register.
+- ``coverage.rst``: line and branch coverage of both benches, and the stimulus it added.
 
 Pictures of the placed levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
 ``jsa_place_small.png`` (made by ``scripts/picture.tcl``).
