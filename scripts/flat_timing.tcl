@@ -1,0 +1,222 @@
+# INPUTS
+# The sign-off outputs of both levels by default. Each copy of the tile takes the tile's own
+# parasitics at its instance path. One corner and one mode are timed in each session.
+proc setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+proc fail {message {check "FLAT TIMING"}} {
+  puts "$check FAILED: $message"
+  exit 1
+}
+
+set mode [setting SIGNOFF_MODE func]
+set corner [setting FLAT_CORNER SS]
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tile_netlist [setting FLAT_TILE_NETLIST build/signoff/jsa_tile/layout/final.v]
+set top_netlist [setting FLAT_TOP_NETLIST build/signoff/jsa/layout/final.v]
+set tile_spef [setting FLAT_TILE_SPEF build/signoff/jsa_tile/parasitics/$corner.spef]
+set top_spef [setting FLAT_TOP_SPEF build/signoff/jsa/parasitics/$corner.spef]
+set sdc_file [setting FLAT_SDC constraints/jsa.sdc]
+set report_dir [setting FLAT_REPORTS build/own_checks/flat]
+set tiles 16
+
+if {$mode ni {func shift}} { fail "SIGNOFF_MODE is $mode, not func or shift" }
+if {$corner ni {SS FF}} { fail "FLAT_CORNER is $corner, not SS or FF" }
+foreach path [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc_file] {
+  if {![file isfile $path]} { fail "$path not found" }
+}
+file mkdir $report_dir
+set label "$mode $corner"
+puts "flat inputs, $label: $top_netlist with $tile_netlist, parasitics $top_spef and $tile_spef"
+
+# LIBRARIES
+# The SRAMs have one typical view, which serves both corners; the SDC doubles their derate.
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach lib [list \
+      asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/$lib
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+# NETLISTS
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design jsa
+
+set tile_names [lsort [lmap cell [get_cells u_tile_*] { get_full_name $cell }]]
+if {[llength $tile_names] != $tiles} {
+  fail "the top holds [llength $tile_names] tiles, not $tiles"
+}
+foreach tile $tile_names {
+  if {[llength [get_cells $tile/*]] == 0} { fail "$tile is empty: the tile netlist did not link into it" }
+}
+
+# PARASITICS
+# The path divider follows each file, as the extractor writes it.
+proc read_parasitics {file args} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+read_parasitics $top_spef
+foreach tile $tile_names {
+  read_parasitics $tile_spef -path $tile
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+source $sdc_file
+
+# The timer passes no clock edge through an ICG whose SE is held at 1, which in shift mode left
+# 3,456 of the tile's 4,859 flops unclocked and untimed. The constant is moved from the scan_en
+# port to the scan flops' own SE pins, so that the clock gates stay free and shift paths are kept.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "lib_pin_name == SE"]
+  puts "shift mode: scan_en held at 1 on the SE pins of [llength $scan_cells] scan flops"
+}
+
+# ANNOTATION
+# Every net with a load must carry extracted parasitics, or its wire is timed as nothing. Outputs
+# that drive no load (unused SRAM read bits, say) may go without.
+set annotation_file $report_dir/unannotated_${mode}_$corner.rpt
+report_parasitic_annotation -report_unannotated > $annotation_file
+set annotation [read [set channel [open $annotation_file]]]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  fail "report_parasitic_annotation gave no count, see $annotation_file"
+}
+set unannotated {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "$annotation_file names $name, which is no pin or port"
+  }
+  if {![llength $net]} { fail "no net found on $name" }
+  set loads 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} { incr loads }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} { incr loads }
+  }
+  if {$loads} { lappend unannotated $name }
+}
+if {[llength $unannotated]} {
+  fail "[llength $unannotated] loaded nets have no parasitics (first [lindex $unannotated 0]), see $annotation_file"
+}
+
+# SLACK
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+foreach value [list $setup $hold] {
+  if {![string is double -strict $value] || abs($value) > 1e6} { fail "no timed path in $label" }
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_${mode}_$corner.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/hold_${mode}_$corner.rpt
+puts [format "flat slack, %s: setup %+.1f ps, hold %+.1f ps" $label $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  puts "FLAT TIMING FAILED: negative slack in $label, see $report_dir/setup_${mode}_$corner.rpt and hold_${mode}_$corner.rpt"
+  set slack_passed 0
+} else {
+  puts "FLAT TIMING PASSED: $label"
+  set slack_passed 1
+}
+
+# CLOCK TREE
+set latency_limit 595.0                 ;# ps, clk port to any flop
+set skew_limit 100.0                    ;# ps, across the block
+set tile_latency_limit 350.0            ;# ps, a tile's clk pin to its flops
+set tile_skew_limit 80.0                ;# ps, within a tile
+
+# Late arrival of the rising edge at each flop's clock pin, by full name. Macros and clock gates
+# are no flops.
+proc flop_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![regexp {^(S?DF|DFF)} $cell]} continue
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc spread {values} {
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+set clock_failures {}
+set core [flop_arrivals clk]
+set unclocked {}
+dict for {pin arrival} $core {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} { lappend unclocked $pin }
+}
+if {[dict size $core] == 0 || [llength $unclocked]} {
+  fail "[llength $unclocked] of [dict size $core] flops on clk have no clock arrival in $label (first [lindex $unclocked 0])" "CLOCK TREE"
+}
+lassign [spread [dict values $core]] early late
+puts [format "clock clk, %s: port to flop %.1f to %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d flops" \
+  $label $early $late $latency_limit [expr {$late - $early}] $skew_limit [dict size $core]]
+if {$late > $latency_limit} { lappend clock_failures "clk latency [format %.1f $late] ps" }
+if {$late - $early > $skew_limit} { lappend clock_failures "clk skew [format %.1f [expr {$late - $early}]] ps" }
+
+# A tile's clock enters at its clk pin. Its arrival there is taken at the first cells inside the
+# tile that the pin drives, because a hierarchical pin carries no arrival of its own.
+foreach tile $tile_names {
+  set entry {}
+  foreach pin [get_pins -of_objects [get_nets $tile/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical] && [string match $tile/* [get_full_name $pin]]} {
+      lappend entry [get_property $pin arrival_max_rise]
+    }
+  }
+  set inside [dict values [dict filter $core key $tile/*]]
+  if {![llength $entry] || ![llength $inside]} { fail "no clock entry or no flops found in $tile" "CLOCK TREE" }
+  set pin_arrival [tcl::mathfunc::min {*}$entry]
+  lassign [spread $inside] early late
+  set latency [expr {$late - $pin_arrival}]
+  puts [format "clock clk, %s: %s pin at %.1f ps, pin to flop %.1f to %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
+    $label $tile $pin_arrival [expr {$early - $pin_arrival}] $latency $tile_latency_limit [expr {$late - $early}] $tile_skew_limit]
+  if {$latency > $tile_latency_limit} { lappend clock_failures "$tile latency [format %.1f $latency] ps" }
+  if {$late - $early > $tile_skew_limit} { lappend clock_failures "$tile skew [format %.1f [expr {$late - $early}]] ps" }
+}
+
+set configuration [flop_arrivals cfg_clk]
+if {[dict size $configuration] == 0} { fail "no flop on cfg_clk in $label" "CLOCK TREE" }
+dict for {pin arrival} $configuration {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} { fail "$pin has no cfg_clk arrival in $label" "CLOCK TREE" }
+}
+set all_flops 0
+foreach pin [all_registers -clock_pins] {
+  if {[regexp {^(S?DF|DFF)} [get_property [$pin instance] ref_name]]} { incr all_flops }
+}
+if {$all_flops != [dict size $core] + [dict size $configuration]} {
+  fail "$all_flops flops, of which [dict size $core] on clk and [dict size $configuration] on cfg_clk" "CLOCK TREE"
+}
+lassign [spread [dict values $configuration]] early late
+puts [format "clock cfg_clk, %s: port to flop %.1f to %.1f ps, skew %.1f ps, %d flops" \
+  $label $early $late [expr {$late - $early}] [dict size $configuration]]
+
+if {[llength $clock_failures]} {
+  puts "CLOCK TREE FAILED: $label: [join $clock_failures {, }]"
+} else {
+  puts "CLOCK TREE PASSED: $label"
+}
+
+if {!$slack_passed || [llength $clock_failures]} { exit 1 }
+exit 0
