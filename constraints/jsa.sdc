@@ -1,4 +1,4 @@
-set mode func
+set mode layout
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -31,11 +31,12 @@ if {$mode eq "shift"} {
   # clock gates stay open and the reset synchronisers' clears stay released.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode eq "func"} {
   # Functional mode holds both low, so every flop captures its functional data.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
+# The layout leaves both free, so that repair buffers their nets and pads hold on the shift paths.
 
 # OCV
 set_timing_derate -early -cell_delay 0.95
@@ -74,9 +75,17 @@ set_input_delay {*}$core_outside -max 380 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
 # REGISTER PORT
-set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set word_address {}
+for {set bit 2} {$bit < 16} {incr bit} {
+  lappend word_address "reg_addr\[$bit\]"
+}
+set register_in [get_ports [concat reg_req reg_we reg_wdata* $word_address]]
 set_input_delay {*}$cfg_outside -max 2000 $register_in
 set_input_delay {*}$cfg_outside -min 0 $register_in
+# The byte selects load nothing, and a delay from the tree's reference pin would make each one an
+# endpoint of its own, so they take the plain clock.
+set_input_delay -clock cfg_clk -max 2000 [get_ports {reg_addr[0] reg_addr[1]}]
+set_input_delay -clock cfg_clk -min 0 [get_ports {reg_addr[0] reg_addr[1]}]
 set register_out [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_outside -max 2000 $register_out
 set_output_delay {*}$cfg_outside -min 0 $register_out
@@ -97,6 +106,13 @@ set_input_delay {*}$cfg_outside -max 400 [get_ports {scan_in[19]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$cfg_outside -max 400 [get_ports {scan_out[19]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[19]}]
+# Only the layout times the scan enable and test mode, which the sign-off modes hold constant. The
+# tester changes them at the shift rate, so the layout asks only that they reach every tile within
+# a core period.
+if {$mode eq "layout"} {
+  set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+}
 
 # RESETS
 # core_rst_n and cfg_rst_n are asserted asynchronously and only clear the reset synchronisers and

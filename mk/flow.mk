@@ -13,6 +13,15 @@ FORCE:
 .PHONY: FORCE
 
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+
+# GDS
+# Each level's DEF is streamed with the platform's layer map, and the layouts of the cells and of
+# the hardened tile take the place of their LEF views. The SRAMs have no layout of their own.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM = python3 scripts/def2gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds))
 CHECK_TOOL = openroad -exit -no_init -threads $(THREADS)
 
 # TILE
@@ -54,9 +63,34 @@ $(TILE_BUILD)/clock.inputs: $(TILE_BUILD)/place.def $(TILE_SDC) $(TILE_SETUP) \
 $(TILE_BUILD)/clock.odb $(TILE_BUILD)/clock.def $(TILE_BUILD)/clock.v &: $(TILE_BUILD)/clock.inputs
 	$(call layout,flow/jsa_tile/clock.tcl,$(TILE_BUILD),$(TILE_BUILD)/clock.log,CORNERS="SS FF")
 
+# TILE GLOBAL ROUTE
+$(TILE_BUILD)/groute.inputs: $(TILE_BUILD)/clock.def $(TILE_SDC) $(TILE_SETUP) \
+    flow/jsa_tile/groute.tcl flow/lib/report.tcl flow/lib/checks.tcl FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/groute.odb: $(TILE_BUILD)/groute.inputs
+	$(call layout,flow/jsa_tile/groute.tcl,$(TILE_BUILD),$(TILE_BUILD)/groute.log,CORNERS="SS FF")
+
+# TILE ROUTE
+# Detailed route, repair on extracted wires, fill, and the final database, netlist and parasitics.
+$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/groute.odb $(TILE_SDC) $(TILE_SETUP) \
+    flow/jsa_tile/route.tcl flow/lib/report.tcl flow/lib/checks.tcl FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef &: $(TILE_BUILD)/route.inputs
+	$(call layout,flow/jsa_tile/route.tcl,$(TILE_BUILD),$(TILE_BUILD)/route.log,CORNERS="SS FF")
+
+# TILE GDS
+$(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/final.def scripts/def2gds.py FORCE
+	$(hash_inputs)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
+	$(STREAM) $(TILE_BUILD)/final.def $@ > $(TILE_BUILD)/gds.log 2>&1 || { tail $(TILE_BUILD)/gds.log; exit 1; }
+
 # TILE VIEWS
-# A Liberty view for each corner, each written in a session of its own, and the abstract.
-$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/place.def $(TILE_SDC) $(TILE_SETUP) flow/jsa_tile/views.tcl FORCE
+# A Liberty view for each corner, each written in a session of its own, and the abstract, all
+# from the routed tile.
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef $(TILE_SDC) $(TILE_SETUP) flow/jsa_tile/views.tcl FORCE
 	$(hash_inputs)
 
 $(TILE_BUILD)/views/jsa_tile_%.lib: $(TILE_BUILD)/views.inputs
@@ -76,8 +110,8 @@ jsa_tile-equiv: $(TILE_BUILD)/place.v
 jsa_tile-early: $(TILE_BUILD)/place.def
 	signoff run signoff/jsa_tile.toml --early $(TILE_BUILD)/place.def
 
-jsa_tile-picture: $(TILE_BUILD)/place.def
-	$(CHECK_ENV) PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=$(TILE_BUILD)/place.png PICTURE_RESOLUTION=0.05 \
+jsa_tile-picture: $(TILE_BUILD)/final.def
+	$(CHECK_ENV) PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_PNG=$(TILE_BUILD)/final.png PICTURE_RESOLUTION=0.12 \
 	  QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) scripts/picture.tcl
 
 # TILE TARGETS
@@ -85,9 +119,12 @@ jsa_tile-synth: $(TILE_BUILD)/synth.v
 jsa_tile-floorplan: $(TILE_BUILD)/floorplan.odb
 jsa_tile-place: $(TILE_BUILD)/place.odb
 jsa_tile-clock: $(TILE_BUILD)/clock.odb
+jsa_tile-groute: $(TILE_BUILD)/groute.odb
+jsa_tile-route: $(TILE_BUILD)/final.odb
+jsa_tile-gds: $(TILE_BUILD)/final.gds
 jsa_tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/jsa_tile_$(corner).lib) $(TILE_BUILD)/views/jsa_tile.lef
 
-.PHONY: jsa_tile-synth jsa_tile-floorplan jsa_tile-place jsa_tile-clock jsa_tile-views
+.PHONY: jsa_tile-synth jsa_tile-floorplan jsa_tile-place jsa_tile-clock jsa_tile-groute jsa_tile-route jsa_tile-gds jsa_tile-views
 .PHONY: jsa_tile-check jsa_tile-equiv jsa_tile-early jsa_tile-picture
 
 # TOP
@@ -97,6 +134,7 @@ TOP_RTL ?= rtl/jsa_pkg.sv $(filter-out rtl/jsa_pkg.sv $(wildcard rtl/jsa_tile*.s
 TOP_SDC := constraints/jsa.sdc
 TOP_SETUP := flow/jsa/setup.tcl flow/lib/setup.tcl tools/flow.mk
 TILE_VIEWS := $(TILE_BUILD)/views
+TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/jsa_tile_$(corner).lib)
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 TOP_LEFS := $(TILE_VIEWS)/jsa_tile.lef $(SRAM_LEFS)
@@ -110,7 +148,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	$(call synthesize,jsa,$(TOP_BUILD),$(TOP_SDC),$(TOP_RTL),$(TILE_VIEWS)/jsa_tile_SS.lib $(SRAM_LIBS),$(TOP_LEFS))
 
 # TOP FLOORPLAN
-$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SETUP) $(TILE_VIEWS)/jsa_tile_SS.lib \
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
     $(TILE_VIEWS)/jsa_tile.lef flow/jsa/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/checks.tcl FORCE
 	$(hash_inputs)
 
@@ -118,12 +156,52 @@ $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def &: $(TOP_BUILD)/floorplan.
 	$(call layout,flow/jsa/floorplan.tcl,$(TOP_BUILD),$(TOP_BUILD)/floorplan.log,TILE_VIEWS=$(TILE_VIEWS))
 
 # TOP PLACEMENT
-$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_SETUP) $(TILE_VIEWS)/jsa_tile_SS.lib \
-    flow/jsa/place.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl FORCE
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.def $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
+    flow/jsa/place.tcl flow/jsa/regroup.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl FORCE
 	$(hash_inputs)
 
 $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUILD)/place.inputs
 	$(call layout,flow/jsa/place.tcl,$(TOP_BUILD),$(TOP_BUILD)/place.log,TILE_VIEWS=$(TILE_VIEWS))
+
+# TOP CLOCK TREE
+$(TOP_BUILD)/clock.inputs: $(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
+    flow/jsa/clock.tcl flow/jsa/regroup.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl \
+    tools/hooks/clock_tree.tcl tools/hooks/clock_trunk.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/clock.odb $(TOP_BUILD)/clock.def $(TOP_BUILD)/clock.v &: $(TOP_BUILD)/clock.inputs
+	$(call layout,flow/jsa/clock.tcl,$(TOP_BUILD),$(TOP_BUILD)/clock.log,TILE_VIEWS=$(TILE_VIEWS) CORNERS="SS FF")
+
+# TOP GLOBAL ROUTE
+$(TOP_BUILD)/groute.inputs: $(TOP_BUILD)/clock.def $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
+    flow/jsa/groute.tcl flow/jsa/regroup.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/repair.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.inputs
+	$(call layout,flow/jsa/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,TILE_VIEWS=$(TILE_VIEWS) CORNERS="SS FF")
+
+# TOP ROUTE
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.odb $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
+    flow/jsa/route.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/repair.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/route.inputs
+	$(call layout,flow/jsa/route.tcl,$(TOP_BUILD),$(TOP_BUILD)/route.log,TILE_VIEWS=$(TILE_VIEWS) CORNERS="SS FF")
+
+# TOP GDS
+# The tiles' own GDS goes in as a block; the SRAMs stay empty cells.
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.def $(TILE_BUILD)/final.gds $(TILE_VIEWS)/jsa_tile.lef scripts/def2gds.py FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
+	$(STREAM) $(foreach lef,$(TOP_LEFS),--lef $(lef)) --gds $(TILE_BUILD)/final.gds --allow-empty 'fakeram.*' \
+	  $(TOP_BUILD)/final.def $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail $(TOP_BUILD)/gds.log; exit 1; }
+
+# TOP BUMPS
+# The IR analysis feeds each rail at bumps on the M9 straps, one every 50 um, which the script
+# reads from the routed DEF into the sign-off configuration.
+signoff/jsa.power.toml: $(TOP_BUILD)/final.def scripts/bumps.py
+	python3 scripts/bumps.py $(TOP_BUILD)/final.def $@
 
 # TOP CHECKS
 jsa-check: $(TOP_BUILD)/place.def
@@ -131,19 +209,24 @@ jsa-check: $(TOP_BUILD)/place.def
 	  $(CHECK_TOOL) scripts/check_floorplan.tcl
 
 # The sign-off command reads the tile's views at every corner.
-jsa-early: $(TOP_BUILD)/place.def $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/jsa_tile_$(corner).lib)
+jsa-early: $(TOP_BUILD)/place.def $(TILE_LIBS) $(TILE_BUILD)/final.gds
 	signoff run signoff/jsa.toml --early $(TOP_BUILD)/place.def
 
-jsa-picture: $(TOP_BUILD)/place.def
-	$(CHECK_ENV) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png PICTURE_RESOLUTION=0.4 \
+jsa-picture: $(TOP_BUILD)/final.def
+	$(CHECK_ENV) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_BUILD)/final.png PICTURE_RESOLUTION=0.4 \
 	  PICTURE_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) scripts/picture.tcl
 
 # TOP TARGETS
 jsa-synth: $(TOP_BUILD)/synth.v
 jsa-floorplan: $(TOP_BUILD)/floorplan.odb
 jsa-place: $(TOP_BUILD)/place.odb
+jsa-clock: $(TOP_BUILD)/clock.odb
+jsa-groute: $(TOP_BUILD)/groute.odb
+jsa-route: $(TOP_BUILD)/final.odb
+jsa-gds: $(TOP_BUILD)/final.gds
+jsa-bumps: signoff/jsa.power.toml
 
-.PHONY: jsa-synth jsa-floorplan jsa-place jsa-check jsa-early jsa-picture
+.PHONY: jsa-synth jsa-floorplan jsa-place jsa-clock jsa-groute jsa-route jsa-gds jsa-bumps jsa-check jsa-early jsa-picture
 
 # CONTINUOUS INTEGRATION
 # The tile through placement with its checks and proof, and both levels' constraints by the

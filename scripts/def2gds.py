@@ -2,6 +2,8 @@
 """Streams a routed DEF to GDS, with the cells' and blocks' own layouts in place of their LEF views."""
 
 import argparse
+import os
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -30,10 +32,11 @@ def main():
 
     options, dbu = lefdef_options(args.lyt)
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
-    config.macro_layout_files = args.gds
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     options.lefdef_config = config
 
     layout = db.Layout()
@@ -45,7 +48,6 @@ def main():
     top = tops[0]
 
     # A cell that stays empty has no layout in any of the given files.
-    import re
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []
     for index in top.called_cells():

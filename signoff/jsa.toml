@@ -1,4 +1,4 @@
-include = "signoff/jsa.limits.toml"
+include = ["signoff/jsa.limits.toml", "signoff/jsa.power.toml"]
 design = "design.json"
 
 [files]
@@ -25,6 +25,7 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "jsa_tile"
 lef = "build/jsa_tile/views/jsa_tile.lef"
+gds = "build/jsa_tile/final.gds"
 lib = { slow = "build/jsa_tile/views/jsa_tile_SS.lib", typical = "build/jsa_tile/views/jsa_tile_TT.lib", fast = "build/jsa_tile/views/jsa_tile_FF.lib" }
 
 # PORT BUDGETS

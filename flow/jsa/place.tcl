@@ -2,6 +2,7 @@ source flow/jsa/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
+source flow/jsa/regroup.tcl
 
 read_db $build_dir/floorplan.odb
 set floorplan_fenced {}
@@ -82,42 +83,13 @@ foreach chain $core_chains {
 set length [stitch_scan_chain [snake $cfg_flops $scan_strip] "scan_in\[$cfg_chain\]" "scan_out\[$cfg_chain\]" $record]
 puts "scan chain $cfg_chain: $length flops on cfg_clk"
 close $record
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
 global_placement -incremental -density $place_density
 
 # REPAIR
-# Legalization keeps every cell outside a group out of all regions, and repair gives a new buffer
-# the group of the cell that it serves, wherever the buffer stands. Before each legalization, each
-# cell that the floorplan did not fence takes the group of the region in which it stands, or none,
-# or it is pushed up to 270 um away from where repair put it. Legalizing moves new buffers off the
-# tiles, so repair runs a second time on legal places.
-proc regroup {fenced} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach region [$block getRegions] {
-    set group [$block findGroup [$region getName]]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [dict exists $fenced [$inst getName]]} continue
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] removeInst $inst
-    }
-    lassign [$inst getLocation] x y
-    foreach entry $boxes {
-      lassign $entry group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "placement: $joined unfenced cells joined the region in which they stand"
-}
-
+# Legalizing moves new buffers off the tiles, so repair runs a second time on legal places.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -5,12 +5,16 @@ set macro_lefs [list \
   $tile_views/jsa_tile.lef \
   $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef]
-set corner_for_views [expr {[info exists ::env(CORNERS)] ? [lindex $::env(CORNERS) 0] : "SS"}]
 set macro_libs [list \
-  $tile_views/jsa_tile_$corner_for_views.lib \
   $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib]
 source flow/lib/setup.tcl
+
+# The tile's view of each corner goes with that corner's cells.
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_option $tile_views/jsa_tile_$corner.lib
+}
 
 # FLOORPLAN
 set core_margin 1.08
@@ -44,3 +48,12 @@ set place_density 0.60
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+# Clock wires are estimated as M7, on which the trunk routes between the tiles.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M7
+set clock_skew_limit 60
+set hold_margin 10

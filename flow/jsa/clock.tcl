@@ -1,0 +1,177 @@
+source flow/jsa/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/report.tcl
+source flow/lib/checks.tcl
+source flow/jsa/regroup.tcl
+
+read_db $build_dir/place.odb
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set fenced {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL"} { dict set fenced [$inst getName] 1 }
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on the tiles' tree, ahead of the strip's registers. Their
+# clock pins leave the clock net here and join the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins [list $inst [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+
+# CLOCK TRUNK
+# The trunk runs from the clk pin up the middle vertical channel to the middle horizontal channel,
+# along it to every vertical channel, and up and down each of these to a tap between tile rows 0
+# and 1 and one between rows 2 and 3. Each tap drives the clock pins of its four nearest tiles,
+# and the tree builder hangs the registers around it below, balanced against the tiles' own trees.
+# No trunk buffer drives more than about 270 um of wire. The trunk's cells are placed by hand and
+# kept from later steps.
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $name
+  return $output
+}
+
+set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "jsa_tile" ? $inst : [continue]} }]
+set columns [lsort -real -unique [lmap inst $tiles { ord::dbu_to_microns [[$inst getBBox] xMin] }]]
+set rows [lsort -real -unique [lmap inst $tiles { ord::dbu_to_microns [[$inst getBBox] yMin] }]]
+set tile_width [ord::dbu_to_microns [[[lindex $tiles 0] getMaster] getWidth]]
+set tile_height [ord::dbu_to_microns [[[lindex $tiles 0] getMaster] getHeight]]
+set gap_x [expr {[lindex $columns 1] - [lindex $columns 0] - $tile_width}]
+set gap_y [expr {[lindex $rows 1] - [lindex $rows 0] - $tile_height}]
+set channels [lmap x $columns { expr {$x - $gap_x / 2.0} }]
+lappend channels [expr {[lindex $columns end] + $tile_width + $gap_x / 2.0}]
+set middle_y [expr {[lindex $rows 2] - $gap_y / 2.0}]
+set tap_rows [list [expr {[lindex $rows 1] - $gap_y / 2.0}] [expr {[lindex $rows 3] - $gap_y / 2.0}]]
+set clock_net [$block findNet clk]
+set port_x [ord::dbu_to_microns [[[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox] xMin]]
+
+set sinks [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+foreach iterm $sinks { $iterm disconnect }
+set trunk_cells {}
+set root [trunk_buffer clk_trunk_root $port_x [expr {[lindex $rows 0] / 2.0}] $clock_net]
+set riser [trunk_buffer clk_trunk_riser $port_x [lindex $tap_rows 0] $root]
+set middle [trunk_buffer clk_trunk_middle $port_x $middle_y $riser]
+set arms [list \
+  [trunk_buffer clk_trunk_west [expr {[lindex $channels 1] - 1.0}] $middle_y $middle] \
+  [trunk_buffer clk_trunk_centre [expr {$port_x - 1.0}] $middle_y $middle] \
+  [trunk_buffer clk_trunk_east [expr {[lindex $channels 3] - 1.0}] $middle_y $middle]]
+set taps {}
+foreach x $channels arm [list 0 0 1 2 2] {
+  set index [llength $taps]
+  set column [trunk_buffer clk_trunk_column_[expr {$index / 2}] [expr {$x + 1.0}] $middle_y [lindex $arms $arm]]
+  foreach y $tap_rows {
+    lappend taps [list $x $y [trunk_buffer clk_trunk_tap_[llength $taps] $x $y $column]]
+  }
+}
+
+# Every sink takes the nearest tap, the tiles by their clock pins.
+foreach iterm $sinks {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap tap_x tap_y net
+    set distance [expr {abs([ord::dbu_to_microns $x] - $tap_x) + abs([ord::dbu_to_microns $y] - $tap_y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $net
+      set nearest $distance
+    }
+  }
+  $iterm connect $best
+}
+global_connect
+regroup $fenced
+detailed_placement
+
+# The trunk routes on the upper layers at twice the width, which more than halves its wires' delay.
+set ::trunk_nets $trunk_cells
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_cells {
+  assign_ndr -ndr clock_trunk -net $net
+}
+run_hook clock_trunk
+foreach name $trunk_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $trunk_cells]
+
+# CLOCK TREE
+# The trees behind the clock gates are built first, so that the trees below the taps and on
+# cfg_clk count their delay when they balance the gates against the registers and the tiles.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tap_nets [lmap tap $taps { [lindex $tap 2] getName }]
+set_wire_rc -clock -layer $clock_wire_layer
+set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets]
+run_hook clock_tree
+clock_tree_synthesis {*}$::cts_options
+set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets [concat $tap_nets cfg_clk]]
+run_hook clock_tree
+clock_tree_synthesis {*}$::cts_options
+
+# Each SRAM takes the clock net of the nearest register on the same clock, so that its clock pin
+# sees the latency of the registers around it.
+foreach entry $sram_clock_pins {
+  lassign $entry inst clock_name
+  set box [$inst getBBox]
+  set sram_x [$box xMin]
+  set sram_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach flop [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$flop getMaster] getName]]} continue
+    if {[clock_port_of $flop] ne $clock_name} continue
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $flop
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} { error "no register on $clock_name for [$inst getName]" }
+  [$inst findITerm clk] connect [[$nearest findITerm CLK] getNet]
+  puts [format "clock: %s on the clock net of %s, %.1f um away" [$inst getName] [$nearest getName] [ord::dbu_to_microns $best]]
+}
+
+# Port budgets count from the mean clock arrival, which the SDC can place only once the tree stands.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+regroup $fenced
+detailed_placement
+check_stage {VDD VSS}
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $build_dir/clock_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/clock_hold.rpt
+report_clock_skew -digits 1 > $build_dir/clock_skew.rpt
+report_stage clock $build_dir/clock.summary
+
+write_db $build_dir/clock.odb
+write_def $build_dir/clock.def
+write_verilog $build_dir/clock.v
