@@ -1,0 +1,148 @@
+include tools/own_checks.mk
+
+# INPUTS
+# The sign-off command's outputs of both levels by default. Any of them can be pointed elsewhere
+# on the command line, for example at the placed netlists while the routed ones do not exist.
+OWN_DIR := build/own_checks
+OWN_TILE_OUT ?= build/signoff/jsa_tile
+OWN_TOP_OUT ?= build/signoff/jsa
+OWN_TILE_NETLIST ?= $(OWN_TILE_OUT)/layout/final.v
+OWN_TOP_NETLIST ?= $(OWN_TOP_OUT)/layout/final.v
+OWN_TILE_DEF ?= $(OWN_TILE_OUT)/layout/final.def
+OWN_TOP_DEF ?= $(OWN_TOP_OUT)/layout/final.def
+OWN_TILE_SPEF_SS ?= $(OWN_TILE_OUT)/parasitics/SS.spef
+OWN_TILE_SPEF_FF ?= $(OWN_TILE_OUT)/parasitics/FF.spef
+OWN_TOP_SPEF_SS ?= $(OWN_TOP_OUT)/parasitics/SS.spef
+OWN_TOP_SPEF_FF ?= $(OWN_TOP_OUT)/parasitics/FF.spef
+OWN_TILE_CHAINS ?= build/jsa_tile/scan_chains.txt
+OWN_TOP_CHAINS ?= build/jsa/scan_chains.txt
+OWN_SLICE_SITES ?= build/jsa_tile/slice_sites.txt
+OWN_SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v
+OWN_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+OWN_CHECKS := flat_timing clock_tree cell_share slices scan_shift four_state
+
+# $(1) log, $(2) the line that only a pass prints
+define own_verdict
+test -s $(1) && grep -q '$(2)' $(1) && ! grep -qE 'FAILED|FAIL:|FATAL|Error' $(1)
+endef
+
+# CELL MODELS
+# A run-time copy of the kit's RVT models, renamed for LVT and SLVT. Flops get 20 ps from clock to
+# output, so that a flop on a later branch of a zero-delay clock tree never samples its neighbour's
+# new value in the same edge.
+$(OWN_DIR)/cells/asap7_cells.v: $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
+	@mkdir -p $(@D)
+	@for vt in R L SL; do \
+	  for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
+	    if [ $$vt = R ]; then cat $$file; else awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $$file; fi \
+	      | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (Q/\1buf #(0.02) (Q/'; \
+	  done; \
+	done > $@.new
+	@test "$$(grep -c '^module SDFHx1_ASAP7_75t_' $@.new)" -eq 3 || { echo "cell models: SDFHx1 not found in all three flavours"; exit 1; }
+	@mv $@.new $@
+
+# FLAT TIMING AND CLOCK TREE
+# One session for each mode and corner, four at a time at most. Both checks read the same logs, so
+# the sessions run again only when the content of an input changes. The inputs are hashed, never
+# named as prerequisites, so that no make rule of the flow is started from here.
+OWN_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+OWN_FLAT_INPUTS := scripts/flat_timing.tcl constraints/jsa.sdc $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) \
+  $(OWN_TILE_SPEF_SS) $(OWN_TILE_SPEF_FF) $(OWN_TOP_SPEF_SS) $(OWN_TOP_SPEF_FF)
+
+$(OWN_DIR)/flat/inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(OWN_FLAT_INPUTS) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OWN_DIR)/flat/%.log: $(OWN_DIR)/flat/inputs
+	@SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLAT_TILE_NETLIST=$(OWN_TILE_NETLIST) FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) \
+	  FLAT_TILE_SPEF=$(OWN_TILE_SPEF_$(word 2,$(subst _, ,$*))) FLAT_TOP_SPEF=$(OWN_TOP_SPEF_$(word 2,$(subst _, ,$*))) \
+	  FLAT_REPORTS=$(@D) timeout 3600 sta -no_init -exit -threads 1 scripts/flat_timing.tcl > $@ 2>&1; \
+	  echo "exit $$?" >> $@
+
+own-flat: $(OWN_FLAT_RUNS:%=$(OWN_DIR)/flat/%.log)
+	@grep -hE '^(flat slack|clock |FLAT|CLOCK)' $^ | grep -v ': u_tile' || true
+
+own-flat_timing: own-flat
+	@for run in $(OWN_FLAT_RUNS); do \
+	  log=$(OWN_DIR)/flat/$$run.log; \
+	  grep -q 'FLAT TIMING PASSED' $$log && grep -qx 'exit [01]' $$log || { echo "flat timing $$run failed, see $$log"; exit 1; }; \
+	done
+
+own-clock_tree: own-flat
+	@for run in $(OWN_FLAT_RUNS); do \
+	  log=$(OWN_DIR)/flat/$$run.log; \
+	  grep -q 'CLOCK TREE PASSED' $$log && grep -qx 'exit [01]' $$log || { echo "clock tree $$run failed, see $$log"; exit 1; }; \
+	done
+
+# Placement-estimated parasitics of each level, only to try the flat timing before extraction. The
+# layouts are read as they stand and never rebuilt from here.
+OWN_ESTIMATE = PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads 1 scripts/flat_timing_spef.tcl
+
+$(OWN_DIR)/estimated/jsa.spef: scripts/flat_timing_spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DEF=$(TOP_BUILD)/place.def SPEF_OUT=$@ SPEF_LEFS="$(TOP_LEFS)" SPEF_LIBS="$(TILE_VIEWS)/jsa_tile_SS.lib $(SRAM_LIBS)" \
+	  $(OWN_ESTIMATE) > $(@:.spef=.log) 2>&1 || { tail -5 $(@:.spef=.log); exit 1; }
+
+$(OWN_DIR)/estimated/jsa_tile.spef: scripts/flat_timing_spef.tcl
+	@mkdir -p $(@D)
+	SPEF_DEF=$(TILE_BUILD)/clock.def SPEF_OUT=$@ $(OWN_ESTIMATE) > $(@:.spef=.log) 2>&1 || { tail -5 $(@:.spef=.log); exit 1; }
+
+# CELL SHARE
+own-cell_share:
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/cell_share.py $(OWN_TILE_DEF) --level jsa_tile $(OWN_CELL_LEFS:%=--lef %) > $(OWN_DIR)/cell_share.log 2>&1; \
+	  tile=$$?; python3 scripts/cell_share.py $(OWN_TOP_DEF) --level jsa $(OWN_CELL_LEFS:%=--lef %) >> $(OWN_DIR)/cell_share.log 2>&1; \
+	  top=$$?; grep -E '^jsa' $(OWN_DIR)/cell_share.log; grep FAILED $(OWN_DIR)/cell_share.log; test $$tile -eq 0 -a $$top -eq 0
+
+# SLICES
+own-slices:
+	@mkdir -p $(OWN_DIR)
+	@$(CHECK_ENV) CHECK_DEF=$(OWN_TILE_DEF) CHECK_SITES=$(OWN_SLICE_SITES) openroad -exit -no_init -threads 1 \
+	  scripts/check_slices.tcl > $(OWN_DIR)/slices.log 2>&1; status=$$?; \
+	  grep -E '^(sliced|FAIL|SLICE)|ERROR' $(OWN_DIR)/slices.log | head -25; \
+	  test $$status -eq 0 && grep -q 'SLICE CHECK PASSED' $(OWN_DIR)/slices.log
+
+# SCAN SHIFT
+OWN_SCAN := $(OWN_DIR)/scan
+
+$(OWN_SCAN)/tile_lengths.txt $(OWN_SCAN)/top_lengths.txt &: scripts/scan_shift_lengths.py FORCE
+	@mkdir -p $(OWN_SCAN)
+	@python3 scripts/scan_shift_lengths.py $(OWN_TILE_CHAINS) > $(OWN_SCAN)/tile_lengths.txt
+	@python3 scripts/scan_shift_lengths.py $(OWN_TILE_CHAINS) --top $(OWN_TOP_CHAINS) > $(OWN_SCAN)/top_lengths.txt
+
+# $(1) level, $(2) bench file, $(3) bench module, $(4) pass line, $(5) plusargs
+define own_simulation
+	@mkdir -p $(@D)
+	@for file in $(OWN_TILE_NETLIST) $(if $(filter top,$(1)),$(OWN_TOP_NETLIST)); do \
+	  test -f $$file || { echo "$$file not found" | tee $@; exit 1; }; \
+	done
+	@printf '%s\n' $(OWN_DIR)/cells/asap7_cells.v $(if $(filter top,$(1)),$(OWN_SRAM_MODELS)) $(OWN_TILE_NETLIST) \
+	  $(if $(filter top,$(1)),$(OWN_TOP_NETLIST)) $(2) > $(@:.log=.f)
+	@$(call simulate_netlist,$(@:.log=.f),$(3),$@,$(5)); echo "exit $$?" >> $@
+	@grep -E '^chain|checked|PASS|FAIL|unknown' $@ | tail -22
+	@$(call own_verdict,$@,$(4)) && grep -qx 'exit 0' $@
+endef
+
+$(OWN_SCAN)/tile.log: $(OWN_DIR)/cells/asap7_cells.v $(OWN_SCAN)/tile_lengths.txt tb/scan_shift_tb.sv FORCE
+	$(call own_simulation,tile,tb/scan_shift_tb.sv,scan_shift_tile_tb,SCAN SHIFT PASS,+lengths=$(OWN_SCAN)/tile_lengths.txt)
+
+$(OWN_SCAN)/top.log: $(OWN_DIR)/cells/asap7_cells.v $(OWN_SCAN)/top_lengths.txt tb/scan_shift_tb.sv FORCE
+	$(call own_simulation,top,tb/scan_shift_tb.sv,scan_shift_top_tb,SCAN SHIFT PASS,+lengths=$(OWN_SCAN)/top_lengths.txt)
+
+own-scan_shift: $(OWN_SCAN)/tile.log $(OWN_SCAN)/top.log
+
+# FOUR STATE
+OWN_FOUR := $(OWN_DIR)/four_state
+
+$(OWN_FOUR)/tile.log: $(OWN_DIR)/cells/asap7_cells.v tb/four_state_tb.sv FORCE
+	$(call own_simulation,tile,tb/four_state_tb.sv,four_state_tile_tb,FOUR STATE PASS,)
+
+$(OWN_FOUR)/top.log: $(OWN_DIR)/cells/asap7_cells.v tb/four_state_tb.sv FORCE
+	$(call own_simulation,top,tb/four_state_tb.sv,four_state_top_tb,FOUR STATE PASS,)
+
+own-four_state: $(OWN_FOUR)/tile.log $(OWN_FOUR)/top.log
+
+.PHONY: own-flat $(OWN_CHECKS:%=own-%)
