@@ -4,6 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_JOBS ?= 8
 
 include mk/flow.mk
+include mk/own_checks.mk
 
 .PHONY: all ci model cases bench mutants formal lock signoff signoff-tile signoff-top
 
@@ -52,3 +53,18 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# OWN SIGN-OFF CHECKS
+# The checks that the sign-off command leaves to the project, on both levels' sign-off outputs.
+# Every check runs even after a failure, with one line each.
+own-checks:
+	@mkdir -p $(OWN_DIR); passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -j 4 own-$$check > $(OWN_DIR)/$$check.out 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$check"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$check, see $(OWN_DIR)/$$check.out"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: own-checks
