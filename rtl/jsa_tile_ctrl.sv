@@ -472,19 +472,31 @@ module jsa_tile_ctrl
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // A netlist powers up in any state, and the top passes its reset to the tile a few cycles
+  // later, so the checks start at the tile's first reset.
+  bit checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n && op_start) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && reset_n && op_start) begin
       assert (phase_q == IDLE) else $error("OP_START less than PAIR_CYCLES after the previous START");
     end
-    if (reset_n && op_weight) begin
+    if (checks_on && reset_n && op_weight) begin
       assert (weight_select_q[{1'b0, op_slot, 2'b00} +: 4] == 4'b0000) else $error("OP_WEIGHT into weight bank %0d while the lanes read it", op_slot);
     end
-    if (reset_n && op_read) begin
+    if (checks_on && reset_n && op_read) begin
       assert (phase_q == IDLE) else $error("OP_READ before the pair's products are in the tile sum");
     end
-    if (reset_n && landing.last) begin
+    if (checks_on && reset_n && landing.last) begin
       assert (&lane_valid) else $error("a lane result is missing where a job lands");
     end
   end
+`endif
 
 endmodule
