@@ -32,13 +32,25 @@ formal:
 	formal/fold/prove.sh build/formal/fold
 
 # SIGN-OFF
-signoff-tile:
-	signoff run signoff/jsa_tile.toml -j $(SIGNOFF_JOBS)
+# Each level is built to GDS and its views, then signed off; the top needs the tile's run. make
+# signoff goes on past a failed level, runs the own checks on what the runs left, and ends with
+# each level's verdict.
+signoff-tile: jsa_tile-gds jsa_tile-views
+	signoff run signoff/jsa_tile.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-jsa_tile.log; \
+	test $${PIPESTATUS[0]} -eq 0
 
-signoff-top: signoff-tile
-	signoff run signoff/jsa.toml -j $(SIGNOFF_JOBS)
+signoff-top: jsa-gds jsa-bumps jsa-views
+	signoff run signoff/jsa.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-jsa.log; \
+	test $${PIPESTATUS[0]} -eq 0
 
-signoff: signoff-top
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	for level in jsa_tile jsa; do echo "$$level: $$(grep -h '^SIGNOFF ' build/signoff-$$level.log 2>/dev/null || echo 'no verdict')"; done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.

@@ -197,6 +197,16 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	$(STREAM) $(foreach lef,$(TOP_LEFS),--lef $(lef)) --gds $(TILE_BUILD)/final.gds --allow-empty 'fakeram.*' \
 	  $(TOP_BUILD)/final.def $@ > $(TOP_BUILD)/gds.log 2>&1 || { tail $(TOP_BUILD)/gds.log; exit 1; }
 
+# TOP VIEWS
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
+    flow/jsa/views.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/views/jsa_%.lib: $(TOP_BUILD)/views.inputs
+	$(call layout,flow/jsa/views.tcl,$(TOP_BUILD),$(TOP_BUILD)/views_$*.log,TILE_VIEWS=$(TILE_VIEWS) CORNERS=$*)
+
+$(TOP_BUILD)/views/jsa.lef: $(TOP_BUILD)/views/jsa_SS.lib
+
 # TOP BUMPS
 # The IR analysis feeds each rail at bumps on the M9 straps, one every 50 um, which the script
 # reads from the routed DEF into the sign-off configuration.
@@ -225,8 +235,9 @@ jsa-groute: $(TOP_BUILD)/groute.odb
 jsa-route: $(TOP_BUILD)/final.odb
 jsa-gds: $(TOP_BUILD)/final.gds
 jsa-bumps: signoff/jsa.power.toml
+jsa-views: $(foreach corner,$(TILE_CORNERS),$(TOP_BUILD)/views/jsa_$(corner).lib) $(TOP_BUILD)/views/jsa.lef
 
-.PHONY: jsa-synth jsa-floorplan jsa-place jsa-clock jsa-groute jsa-route jsa-gds jsa-bumps jsa-check jsa-early jsa-picture
+.PHONY: jsa-synth jsa-floorplan jsa-place jsa-clock jsa-groute jsa-route jsa-gds jsa-bumps jsa-views jsa-check jsa-early jsa-picture
 
 # CONTINUOUS INTEGRATION
 # The tile through placement with its checks and proof, and both levels' constraints by the
@@ -234,3 +245,15 @@ jsa-bumps: signoff/jsa.power.toml
 flow-ci: jsa_tile-check jsa_tile-equiv jsa_tile-early jsa-check jsa-early
 
 .PHONY: flow-ci
+
+# HAND-OFF
+# Each level's views in one folder: GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and SDC.
+HANDOFF := build/handoff
+
+handoff: jsa_tile-gds jsa_tile-views jsa-gds jsa-views
+	@mkdir -p $(HANDOFF)/jsa_tile $(HANDOFF)/jsa
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_VIEWS)/* $(TILE_SDC) $(HANDOFF)/jsa_tile/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/views/* $(TOP_SDC) $(HANDOFF)/jsa/
+	@ls $(HANDOFF)/*
+
+.PHONY: handoff

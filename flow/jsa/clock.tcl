@@ -38,7 +38,7 @@ proc trunk_buffer {name x y input} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend ::trunk_cells $name
@@ -73,6 +73,11 @@ set taps {}
 foreach x $channels arm [list 0 0 1 2 2] {
   set index [llength $taps]
   set column [trunk_buffer clk_trunk_column_[expr {$index / 2}] [expr {$x + 1.0}] $middle_y [lindex $arms $arm]]
+  # The east channel has no tiles, so the trees below its taps are shallower than those that wait
+  # for a tile's own tree. One more stage brings its registers to the tiles' flops.
+  if {$x == [lindex $channels end]} {
+    set column [trunk_buffer clk_trunk_east_delay [expr {$x + 1.0}] [expr {$middle_y + 2.0}] $column]
+  }
   foreach y $tap_rows {
     lappend taps [list $x $y [trunk_buffer clk_trunk_tap_[llength $taps] $x $y $column]]
   }
@@ -99,9 +104,9 @@ regroup $fenced
 detailed_placement
 
 # The trunk routes on the upper layers at twice the width, which more than halves its wires' delay.
-set ::trunk_nets $trunk_cells
+set ::trunk_nets [lmap name $trunk_cells { string cat $name _out }]
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach net $trunk_cells {
+foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
 run_hook clock_trunk
