@@ -89,18 +89,21 @@ if {$mode eq "shift"} {
 
 # ANNOTATION
 # Every net with a load must carry extracted parasitics, or its wire is timed as nothing. Outputs
-# that drive no load (unused SRAM read bits, say) may go without.
+# that drive no load (unused SRAM read bits, say) may go without. A net whose extracted nodes
+# reach only some of its loads counts as missing too.
 set annotation_file $report_dir/unannotated_${mode}_$corner.rpt
 report_parasitic_annotation -report_unannotated > $annotation_file
-set annotation [read [set channel [open $annotation_file]]]
+set annotation [split [read [set channel [open $annotation_file]]] "\n"]
 close $channel
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  fail "report_parasitic_annotation gave no count, see $annotation_file"
+set partial_at [lsearch -regexp $annotation {Found \d+ partially unannotated drivers}]
+if {![regexp {Found \d+ unannotated drivers} [lindex $annotation 0]] || $partial_at < 0} {
+  fail "report_parasitic_annotation gave no counts, see $annotation_file"
 }
+regexp {Found (\d+) partially} [lindex $annotation $partial_at] -> partial
 set unannotated {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
+foreach line [lrange $annotation 1 $partial_at-1] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
+  if {$name eq ""} continue
   if {[llength [get_pins -quiet $name]]} {
     set net [get_nets -quiet -of_objects [get_pins $name]]
   } elseif {[llength [get_ports -quiet $name]]} {
@@ -118,8 +121,9 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
   }
   if {$loads} { lappend unannotated $name }
 }
-if {[llength $unannotated]} {
-  fail "[llength $unannotated] loaded nets have no parasitics (first [lindex $unannotated 0]), see $annotation_file"
+if {[llength $unannotated] || $partial} {
+  set first [lindex [concat $unannotated [string trim [lindex $annotation $partial_at+1]]] 0]
+  fail "[llength $unannotated] loaded nets have no parasitics and $partial have them only in part (first $first), see $annotation_file"
 }
 
 # SLACK
