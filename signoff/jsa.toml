@@ -1,10 +1,13 @@
 include = ["signoff/jsa.limits.toml", "signoff/jsa.power.toml"]
 design = "design.json"
 
+[vars]
+top_build = "build/jsa"                 # -D top_build=FOLDER signs off a layout built elsewhere
+
 [files]
-synth = "build/jsa/synth.v"
-def = "build/jsa/final.def"
-gds = "build/jsa/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -55,6 +58,41 @@ name = ["reg_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast"]
+reason = "every round sum is a packet of one beat, so tlast is 1 on every beat (interface, stream out)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the byte selects are not decoded (interface, register map)"
+
+# CROSSINGS
+# The register crossing is a four-phase handshake on two levels, each through a two-stage
+# synchroniser, with the held words sampled once the level has been seen (specification, clocks).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_core.answer"]
+reason = "request and answer levels of the register crossing, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_word", "u_reg_port.request_data", "u_reg_port.request_write"]
+to = ["u_reg_core.access_word", "u_reg_core.access_data", "u_reg_core.access_write"]
+reason = "address, write data and direction are held in cfg_clk flops while the request level crosses, and the core takes them once it sees the level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.answer_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data is held in clk flops while the answer level crosses, and the register port takes it once it sees the level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "each reset pin clears a reset synchroniser in its own domain and one in the other"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -28,10 +28,9 @@ foreach inst [$block getInsts] {
 # CLOCK TRUNK
 # The trunk runs from the clk pin up the middle vertical channel to the middle horizontal channel,
 # along it to every vertical channel, and up and down each of these to a tap between tile rows 0
-# and 1 and one between rows 2 and 3. Each tap drives the clock pins of its four nearest tiles,
-# and the tree builder hangs the registers around it below, balanced against the tiles' own trees.
-# No trunk buffer drives more than about 270 um of wire. The trunk's cells are placed by hand and
-# kept from later steps.
+# and 1 and one between rows 2 and 3. Each tap drives the clock pins of its nearest tiles and the
+# root of one register tree, which the tree builder builds. No trunk buffer drives more than about
+# 270 um of wire. The trunk's cells are placed by hand and kept from later steps.
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
@@ -73,27 +72,26 @@ set taps {}
 foreach x $channels arm [list 0 0 1 2 2] {
   set index [llength $taps]
   set column [trunk_buffer clk_trunk_column_[expr {$index / 2}] [expr {$x + 1.0}] $middle_y [lindex $arms $arm]]
-  # The east channel has no tiles, so the trees below its taps are shallower than those that wait
-  # for a tile's own tree. One more stage brings its registers to the tiles' flops.
-  if {$x == [lindex $channels end]} {
-    set column [trunk_buffer clk_trunk_east_delay [expr {$x + 1.0}] [expr {$middle_y + 2.0}] $column]
-  }
   foreach y $tap_rows {
-    lappend taps [list $x $y [trunk_buffer clk_trunk_tap_[llength $taps] $x $y $column]]
+    set tap [trunk_buffer clk_trunk_tap_[llength $taps] $x $y $column]
+    set registers [trunk_buffer clk_trunk_registers_[llength $taps] $x [expr {$y + 1.0}] $tap]
+    lappend taps [list $x $y $tap $registers]
   }
 }
 
-# Every sink takes the nearest tap, the tiles by their clock pins.
+# Every sink takes the nearest tap, the tiles by their clock pins, and the registers through the
+# tap's register tree.
 foreach iterm $sinks {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
+  set is_tile [expr {[[[$iterm getInst] getMaster] getName] eq "jsa_tile"}]
   foreach tap $taps {
-    lassign $tap tap_x tap_y net
+    lassign $tap tap_x tap_y tap_net register_net
     set distance [expr {abs([ord::dbu_to_microns $x] - $tap_x) + abs([ord::dbu_to_microns $y] - $tap_y)}]
     if {$best eq "" || $distance < $nearest} {
-      set best $net
+      set best [expr {$is_tile ? $tap_net : $register_net}]
       set nearest $distance
     }
   }
@@ -117,24 +115,39 @@ set_dont_touch [get_cells $trunk_cells]
 
 # CLOCK TREE
 # The trees behind the clock gates are built first, so that the trees below the taps and on
-# cfg_clk count their delay when they balance the gates against the registers and the tiles.
+# cfg_clk count their delay when they balance the gates against the registers.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tap_nets [lmap tap $taps { [lindex $tap 2] getName }]
+set register_nets [lmap tap $taps { [lindex $tap 3] getName }]
 set_wire_rc -clock -layer $clock_wire_layer
 set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets]
 run_hook clock_tree
 clock_tree_synthesis {*}$::cts_options
-set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets [concat $tap_nets cfg_clk]]
+set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets [concat $register_nets cfg_clk]]
 run_hook clock_tree
 clock_tree_synthesis {*}$::cts_options
 
 # Each SRAM takes the clock net of the nearest register on the same clock, so that its clock pin
-# sees the latency of the registers around it.
+# sees the latency of the registers around it. Only a register behind buffers alone will do: one
+# behind a clock gate would gate the SRAM's clock too.
+proc ungated_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 foreach entry $sram_clock_pins {
   lassign $entry inst clock_name
   set box [$inst getBBox]
@@ -144,7 +157,7 @@ foreach entry $sram_clock_pins {
   set best 0
   foreach flop [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [[$flop getMaster] getName]]} continue
-    if {[clock_port_of $flop] ne $clock_name} continue
+    if {[ungated_clock_port $flop] ne $clock_name} continue
     lassign [$flop getLocation] x y
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -156,6 +169,88 @@ foreach entry $sram_clock_pins {
   [$inst findITerm clk] connect [[$nearest findITerm CLK] getNet]
   puts [format "clock: %s on the clock net of %s, %.1f um away" [$inst getName] [$nearest getName] [ord::dbu_to_microns $best]]
 }
+
+# BALANCE
+# Below each tap stand two groups of sinks: the tiles, whose flops come the tile's insertion delay
+# after their clock pins, and the register tree. Each group gets delay stages ahead of its sinks
+# until its flops' mean arrival at SS is within half a stage of the latest group's.
+proc tree_registers {net} {
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(DFF|SDF)} $master]} {
+          lappend pins [sta::find_pin "[$inst getName]/CLK"]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc sink_pins {iterms} {
+  lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+set groups {}
+foreach tap $taps {
+  lassign $tap x y tap_net register_net
+  set tile_pins [lmap iterm [$tap_net getITerms] {
+    expr {[[[$iterm getInst] getMaster] getName] eq "jsa_tile" ? $iterm : [continue]}
+  }]
+  if {[llength $tile_pins]} {
+    set pins [sink_pins $tile_pins]
+    lappend groups [list "[$tap_net getName] tiles" $pins $pins $tile_insertion]
+  }
+  set registers [tree_registers $register_net]
+  if {[llength $registers]} {
+    set roots [sink_pins [lmap iterm [$register_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+    lappend groups [list "[$register_net getName] registers" $roots $registers 0]
+  }
+}
+
+set latest 0
+foreach group $groups {
+  lassign $group name loads measured offset
+  set latest [expr {max($latest, [mean_arrival $measured] + $offset)}]
+}
+puts [format "balance: latest group's flops at %.1f ps" $latest]
+set index 0
+foreach group $groups {
+  lassign $group name loads measured offset
+  for {set stage 0} {$stage < $max_delay_stages} {incr stage} {
+    if {$latest - [mean_arrival $measured] - $offset < $delay_stage / 2.0} break
+    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -buffer_name clk_delay_${index} -net_name clk_delay_${index}]
+    lappend trunk_cells [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]
+    incr index
+    estimate_parasitics -placement
+  }
+  puts [format "balance: %s, %d sinks, %d stages, flops at %.1f ps" $name [llength $measured] $stage [expr {[mean_arrival $measured] + $offset}]]
+}
+regroup $fenced
+detailed_placement
+set_dont_touch [get_cells $trunk_cells]
 
 # Port budgets count from the mean clock arrival, which the SDC can place only once the tree stands.
 set ::clock_tree_built 1

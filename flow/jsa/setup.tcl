@@ -56,4 +56,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M7
 set clock_skew_limit 60
+set tile_insertion 170                  ;# ps from the tile's clock pin to its flops at SS, from its sign-off run
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_stage 30                      ;# ps of one delay buffer on a register tree's root
+set max_delay_stages 6
 set hold_margin 10
