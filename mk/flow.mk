@@ -185,8 +185,17 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/groute.odb $(TOP_SDC) $(TOP_SETUP) $(TIL
     flow/jsa/route.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/repair.tcl FORCE
 	$(hash_inputs)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/route.inputs
+$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def &: $(TOP_BUILD)/route.inputs
 	$(call layout,flow/jsa/route.tcl,$(TOP_BUILD),$(TOP_BUILD)/route.log,TILE_VIEWS=$(TILE_VIEWS) CORNERS="SS FF")
+
+# TOP ECO
+# Scripted changes on the routed top, then fill and the final database, netlist and parasitics.
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.def $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
+    flow/jsa/eco.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/repair.tcl FORCE
+	$(hash_inputs)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/eco.inputs
+	$(call layout,flow/jsa/eco.tcl,$(TOP_BUILD),$(TOP_BUILD)/eco.log,TILE_VIEWS=$(TILE_VIEWS) CORNERS="SS FF")
 
 # TOP GDS
 # The tiles' own GDS goes in as a block; the SRAMs stay empty cells.
@@ -232,12 +241,13 @@ jsa-floorplan: $(TOP_BUILD)/floorplan.odb
 jsa-place: $(TOP_BUILD)/place.odb
 jsa-clock: $(TOP_BUILD)/clock.odb
 jsa-groute: $(TOP_BUILD)/groute.odb
-jsa-route: $(TOP_BUILD)/final.odb
+jsa-route: $(TOP_BUILD)/routed.odb
+jsa-eco: $(TOP_BUILD)/final.odb
 jsa-gds: $(TOP_BUILD)/final.gds
 jsa-bumps: signoff/jsa.power.toml
 jsa-views: $(foreach corner,$(TILE_CORNERS),$(TOP_BUILD)/views/jsa_$(corner).lib) $(TOP_BUILD)/views/jsa.lef
 
-.PHONY: jsa-synth jsa-floorplan jsa-place jsa-clock jsa-groute jsa-route jsa-gds jsa-bumps jsa-views jsa-check jsa-early jsa-picture
+.PHONY: jsa-synth jsa-floorplan jsa-place jsa-clock jsa-groute jsa-route jsa-eco jsa-gds jsa-bumps jsa-views jsa-check jsa-early jsa-picture
 
 # CONTINUOUS INTEGRATION
 # The tile through placement with its checks and proof, and both levels' constraints by the

@@ -18,25 +18,7 @@ write_db $build_dir/route.odb
 # ROUTED REPAIR
 repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
 
-# FILL
-set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-filler_placement $fill_cells
-global_connect
-check_stage {VDD VSS}
-set markers [detailed_route -check_only -output_drc $build_dir/final_drc.rpt]
-puts "router markers after fill: $markers"
-
 # OUTPUTS
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_pg.v
-
-# TIMING
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final.spef
-report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $build_dir/final_paths.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/final_hold.rpt
-report_clock_skew -digits 1 > $build_dir/final_skew.rpt
-report_stage final $build_dir/final.summary
+# The routed database goes to the ECO stage, which fills and writes the final views.
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def

@@ -1,0 +1,104 @@
+source flow/jsa/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/checks.tcl
+
+read_db $build_dir/routed.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook repair
+set rc_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rc_rules
+set block [ord::get_db_block]
+
+# CONSTANT OUTPUTS
+# Repair never sizes a port buffer whose input is a tie cell, because its net never switches, and
+# the weakest one left m_axis_tlast 5 ps over the slew limit at SS in the sign-off run. Each such
+# buffer takes a strong cell here. Only the changed and new cells move.
+global_route -start_incremental
+set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set changed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set buffer [$iterm getInst]
+    set pin [$buffer findITerm A]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    foreach driver [[$pin getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        $buffer swapMaster $strong_buffer
+        lappend changed $buffer
+        puts "eco: [$bterm getName] is constant, [$buffer getName] is now [$strong_buffer getName]"
+      }
+    }
+  }
+}
+
+# PORT BUFFERS
+# Timing repair took the buffers off some stream inputs, which then meet logic straight from the
+# pin. Each such input gets a buffer at its pin again.
+set buffer_cell [get_lib_cells */BUFx6f_ASAP7_75t_L]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer_$index -net_name port_net_$index]
+  lappend changed [$block findInst [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]]
+  incr index
+}
+puts "eco: $index inputs got a buffer at the pin"
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+filler_placement $fill_cells
+global_connect
+check_stage {VDD VSS}
+
+# OUTPUTS
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+
+# TIMING
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/final.spef
+report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $build_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/final_limits.rpt
+report_clock_skew -digits 1 > $build_dir/final_skew.rpt
+report_stage final $build_dir/final.summary
