@@ -888,3 +888,13 @@ synthesis. L = 2 stays, because it is the nearest lane count that is built.
 L = 3 would need the shared job queue and a measured cycle count, and neither
 exists. The top's own logic is above its estimate and within its ceiling. In
 all, synthesis gives 16 x 18,811 + 22,343 = 323,319 cells.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section. Both benches reach 100% of the lines
+and branches that the sign-off command counts, both levels pass the mutation bars, and the
+routed layouts of both levels were built from this RTL. The last change before the freeze only
+starts the tile's own run-time checks at its first reset, because a netlist powers up in any
+state and the top's gate-level runs failed those checks at time 0. Any later RTL change needs a
+reason from a report, a review or a failing test, and is named with it in the commit message.

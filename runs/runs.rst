@@ -3,8 +3,9 @@ Runs
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, the locked uncertainty, scan flops and clock gates,
 from the flow's own reports (``build/LEVEL/STAGE.summary``). Hold at placement is with ideal
-clocks and no hold repair. No run has been routed yet, so overflow and DRC counts are not
-available. Cell area excludes taps.
+clocks and no hold repair. Routed rows are after extraction in the flow's own session; the
+sign-off command's figures are in ``signoff.csv`` and the records. DRC is the router's marker
+count. Cell area excludes taps and fill.
 
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 Run                        Level     Commit   Stage      WNS (ps)   TNS (ps)  Hold (ps)    DRC     Cell area (um2)
@@ -16,6 +17,10 @@ first placement            jsa       71998d6  place      -807.3     -14,882   n/
 fences and handshakes      jsa       5c68394  place      +32.2      0         +15.0        n/r     6,812
 reset-flag tile            jsa_tile  0c54b58  place      +28.0      0         -7.8         n/r     3,504
 reset-flag tile            jsa       0c54b58  place      +72.9      0         +22.7        n/r     6,779
+routed tile                jsa_tile  3212f9b  final      +16.7      0         +10.0        0       3,805
+trunk, taps in tree        jsa       70ec9dd  final      +1.2       0         +10.0        0       7,212
+trunk, east stage          jsa       c864de3  final      +13.7      0         +10.0        0       6,905
+trunk, groups balanced     jsa       f22898e  final      +7.4       0         +10.1        0       7,195
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 
 n/r: not run at that stage or not recorded. "(local)" is a run of the flow before it was first
@@ -26,6 +31,11 @@ committed. The records beside this table describe the runs that decided somethin
 - ``top-placement-closure.rst``: the top from -807 ps to +32 ps.
 - ``top-mutants-gated-result.rst``: the mutation run and the gated result register.
 - ``coverage.rst``: line and branch coverage of both benches, and the stimulus it added.
+- ``tile-route-signoff.rst``: the routed tile and its whole sign-off run.
+- ``top-clock-trunk.rst``: the top's clock trunk and the balancing of its groups.
+- ``top-signoff.rst``: the whole sign-off runs of the top and the ECO they called for.
+- ``own-checks.rst``: the project's own checks and their first results.
 
 Pictures of the placed levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
-``jsa_place_small.png`` (made by ``scripts/picture.tcl``).
+``jsa_place_small.png``. Routed levels: ``jsa_tile_route.png`` (commit ``3212f9b``) and
+``jsa_route.png`` (commit ``f22898e``, before the ECO). All are made by ``scripts/picture.tcl``.

@@ -1,0 +1,67 @@
+Top sign-off runs
+=================
+
+The top was signed off whole twice, each time on the layout of the commit named, with the tile
+of commit ``3212f9b`` (itself SIGNOFF PASS) as a hardened block.
+
+First whole run (commit ``c864de3``)
+------------------------------------
+
+This run stopped early on its own findings and was not finished:
+
+- The trunk's nets carried their buffers' names, which Yosys refuses when it reads the netlist,
+  so rtl, structure, crossings and equiv could not run. The nets are now ``NAME_out``.
+- The top's gate-level runs failed at time 0 on the tile's run-time checks, which only asked
+  for reset_n high while a netlist powers up in any state. The checks now wait for the tile's
+  first reset (``rtl/jsa_tile_ctrl.sv``).
+- Eight of nine SRAM clock pins had been hung behind a clock gate of their wrapper. equiv failed
+  on them (``8 of 3091 macro inputs differ``) and every gate-level run read zeros. Only
+  registers behind buffers alone are taken now.
+- structure listed m_axis_tlast as a constant output and reg_addr[1:0] as unread, and crossings
+  found the register crossing and the resets unlisted. All are by design and are now listed
+  under [[allow]] and [[crossing]] with their reasons.
+
+Second whole run (commit ``f22898e``)
+-------------------------------------
+
+``signoff run signoff/jsa.toml -j 6 --record`` took 91 minutes and ended in SIGNOFF FAIL with 26
+checks passed and three failed:
+
+::
+
+    FAIL  ir           drop/VDD: 2.83 % (at most 2), 19.8 mV at u_tile_r3_c2 (243.708, 442.53)
+                       drop/VSS: 2.7547 % (at most 2), 19.3 mV at u_tile_r3_c2 (243.516, 442.53)
+    FAIL  clocks       slew/func/TT: 161.45 ps (at most 60), u_heights_sram_3.read_pending$_DFF_P_/CLK;
+                       17 of 6931 pins over
+    FAIL  electrical   slew/func/SS: 1 pins over; worst _40190_/Y 0.3253 ns (at most 0.32)
+                       port_buffers: 24 ports meet logic with no buffer or pad between: s_axis_tdata[0], ...
+
+=============================  ==============================
+Figure                         Second run
+=============================  ==============================
+Setup slack, func SS           +19.1 ps (s_axis_tdata[86])
+Hold slack, func FF            +10.2 ps
+Clock latency, mean            498 ps
+Clock skew (own registers)     92.9 ps
+Port skew                      30.1 ps
+Clock pin slew, TT             161.4 ps (limit 60)
+Power, workload at TT          208.4 mW, 201.0 mW of it in the tiles and SRAMs
+Static IR drop                 2.83 % VDD, 2.75 % VSS (limit 2.0 %)
+DRC, LVS, routing              0 violations, pass, 0 router markers
+Mutants (all, control)         26/30, 19/20
+Lines, branches                100 %, 100 %
+=============================  ==============================
+
+The clock slew and the two electrical misses are answered by the ECO stage (``flow/jsa/eco.tcl``):
+
+- An SRAM's clock pin loads 25 fF. Hung straight on a register's leaf net it slowed that net's
+  edge at TT to 161 ps. Each SRAM now has a BUFx8 of its own beside the leaf net's driver.
+- m_axis_tlast's port buffer is fed by a tie cell, so repair never sized it. It is now BUFx6f.
+- Timing repair had taken the buffers off 24 stream inputs. Each gets a buffer at its pin again.
+
+The ECO moves only the changed and new cells and reroutes their nets.
+
+The IR drop sits in the tiles of the north row. Each rail was fed at 5 points under one 16 um
+pad every 50 um, on M9 straps of 1.6 um at a pitch of 25 um, so a pad met one strap. The grid
+now has M8 and M9 straps of 2.0 um (the layers' widest) at a pitch of 6 um, so that a pad covers
+three straps of its rail, and ``scripts/bumps.py`` feeds each of them.
