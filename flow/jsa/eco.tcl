@@ -59,6 +59,32 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $index inputs got a buffer at the pin"
 
+# SRAM CLOCK BUFFERS
+# An SRAM's clock pin loads 25 fF, and hung on a register's leaf net it slowed that net's clock
+# edge to 161 ps at TT, where the limit is 60. Each SRAM gets a buffer of its own beside the leaf
+# net's driver.
+set buffer_cell [get_lib_cells */BUFx8_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm clk] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "the clock net of [$inst getName] has no driver" }
+  lassign [$driver getLocation] x y
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin "[$inst getName]/clk"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_clock_$index -net_name sram_clock_$index]
+  set new [$block findInst [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]]
+  [[$new findITerm Y] getNet] setSigType CLOCK
+  lappend changed $new
+  incr index
+}
+puts "eco: $index SRAM clock pins got a buffer of their own"
+
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
     $inst setPlacementStatus LOCKED
@@ -80,6 +106,11 @@ foreach inst $changed {
 }
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+
+# REPAIR
+# The SRAMs' own clock buffers move their clock pins, so hold into the SRAMs is padded again at FF.
+set hold_margin 10
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
