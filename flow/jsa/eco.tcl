@@ -85,16 +85,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $index SRAM clock pins got a buffer of their own"
 
+# Only the placed cells are locked and released again, so that taps and blocks keep their own
+# status and no later legalization moves them.
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
