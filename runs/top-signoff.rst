@@ -65,3 +65,29 @@ The IR drop sits in the tiles of the north row. Each rail was fed at 5 points un
 pad every 50 um, on M9 straps of 1.6 um at a pitch of 25 um, so a pad met one strap. The grid
 now has M8 and M9 straps of 2.0 um (the layers' widest) at a pitch of 6 um, so that a pad covers
 three straps of its rail, and ``scripts/bumps.py`` feeds each of them.
+
+Third whole run (commit ``0ac6fb1``)
+------------------------------------
+
+``signoff run signoff/jsa.toml -D top_build=build/jsa_exp -j 10 --record`` on the layout with the
+ECO and the denser grid, built in ``build/jsa_exp`` from that commit. Results as far as the run
+had come when this record was written:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    FAIL  lvs          wells: 1240 n-wells reach no tap (fill every row): 276.831,299.43 um, ...
+    FAIL  drc          rule/ACTIVE.LUP.1: 68 of 'Maximum distance, to prevent latch-up, ...'
+    FAIL  placement    taps: 15731 cells lie on a well with no tap cell
+
+Both electrical misses and the clock pin slew of the second run are gone. The lvs, drc and
+placement failures have one cause in the ECO itself: it
+locked every placed cell around its legalization and then released every locked cell, taps and
+blocks included, so the hold repair after it moved taps (an edge tap went from x = 1.1 to
+72.1 um). Commit ``c65885c`` releases only the cells that the ECO locked. The ECO of that commit,
+run on the same routed database (``build/jsa_exp2``), keeps all 22,113 taps fixed, and a partial
+run (``--only lvs,electrical,clocks,slack,power,ir``) passed lvs (7 of 7), power, electrical
+and slack. The IR results of both runs had not come in when this record was written.
