@@ -71,7 +71,7 @@ Third whole run (commit ``0ac6fb1``)
 
 ``signoff run signoff/jsa.toml -D top_build=build/jsa_exp -j 10 --record`` on the layout with the
 ECO and the denser grid, built in ``build/jsa_exp`` from that commit. Results as far as the run
-had come when this record was written:
+had come when this record was written (drc, lvs and placement fail on a mended fault):
 
 ::
 
@@ -79,6 +79,7 @@ had come when this record was written:
     PASS  slack        39 of 39 items passed
     PASS  clocks       16 of 16 items passed
     PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed (1.54% VDD, 1.62% VSS, limit 2.0%)
     FAIL  lvs          wells: 1240 n-wells reach no tap (fill every row): 276.831,299.43 um, ...
     FAIL  drc          rule/ACTIVE.LUP.1: 68 of 'Maximum distance, to prevent latch-up, ...'
     FAIL  placement    taps: 15731 cells lie on a well with no tap cell
@@ -90,4 +91,5 @@ blocks included, so the hold repair after it moved taps (an edge tap went from x
 72.1 um). Commit ``c65885c`` releases only the cells that the ECO locked. The ECO of that commit,
 run on the same routed database (``build/jsa_exp2``), keeps all 22,113 taps fixed, and a partial
 run (``--only lvs,electrical,clocks,slack,power,ir``) passed lvs (7 of 7), power, electrical
-and slack. The IR results of both runs had not come in when this record was written.
+and slack. Its IR result had not come in when this record was written. The denser grid brought the
+drop from 2.83% to 1.54% on VDD and 1.62% on VSS, fed at 1,150 and 1,080 points.
