@@ -60,10 +60,19 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
+# The core inputs' hold budget counts from the mean arrival at the top's own registers here, but
+# from the mean over every flop, the tiles' too, in flat timing, where it sat 17.7 ps earlier at FF
+# and left the stream inputs 6.4 ps short. The layout pads their hold by 25 ps more than the
+# sign-off modes ask.
+set core_input_min 0
+if {$mode eq "layout"} {
+  set core_input_min -25
+}
+
 # STREAM IN
 set stream_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$core_outside -max 425 $stream_in
-set_input_delay {*}$core_outside -min 0 $stream_in
+set_input_delay {*}$core_outside -min $core_input_min $stream_in
 set_output_delay {*}$core_outside -max 425 [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
@@ -72,7 +81,7 @@ set stream_out [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$core_outside -max 380 $stream_out
 set_output_delay {*}$core_outside -min 0 $stream_out
 set_input_delay {*}$core_outside -max 380 [get_ports m_axis_tready]
-set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min $core_input_min [get_ports m_axis_tready]
 
 # REGISTER PORT
 set word_address {}
@@ -99,7 +108,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max 400 [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min $core_input_min [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 400 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$cfg_outside -max 400 [get_ports {scan_in[19]}]
