@@ -236,15 +236,50 @@ foreach group $groups {
   set latest [expr {max($latest, [mean_arrival $measured] + $offset)}]
 }
 puts [format "balance: latest group's flops at %.1f ps" $latest]
+# Each stage takes the delay cell, of those listed, that brings the group nearest the latest, and
+# none if no cell brings it nearer. One BUFx4 on two tile pins adds about 45 ps, so a single cell
+# turned a gap of 18 ps into an excess of 27.
+proc remove_stage {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc add_stage {cell loads name} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name]
+  estimate_parasitics -placement
+  expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}
+}
+
 set index 0
 foreach group $groups {
   lassign $group name loads measured offset
   for {set stage 0} {$stage < $max_delay_stages} {incr stage} {
-    if {$latest - [mean_arrival $measured] - $offset < $delay_stage / 2.0} break
-    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $loads -buffer_name clk_delay_${index} -net_name clk_delay_${index}]
-    lappend trunk_cells [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]
+    set gap [expr {$latest - [mean_arrival $measured] - $offset}]
+    if {$gap <= 0} break
+    set best ""
+    set best_gap $gap
+    foreach cell $delay_buffers {
+      set trial [add_stage $cell $loads clk_delay_trial]
+      set after [expr {$latest - [mean_arrival $measured] - $offset}]
+      remove_stage $trial
+      estimate_parasitics -placement
+      if {abs($after) < abs($best_gap)} {
+        set best $cell
+        set best_gap $after
+      }
+    }
+    if {$best eq ""} break
+    lappend trunk_cells [add_stage $best $loads clk_delay_${index}]
     incr index
-    estimate_parasitics -placement
   }
   puts [format "balance: %s, %d sinks, %d stages, flops at %.1f ps" $name [llength $measured] $stage [expr {[mean_arrival $measured] + $offset}]]
 }

@@ -56,8 +56,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M7
 set clock_skew_limit 60
-set tile_insertion 170                  ;# ps from the tile's clock pin to its flops at SS, from its sign-off run
-set delay_buffer BUFx4_ASAP7_75t_L
-set delay_stage 30                      ;# ps of one delay buffer on a register tree's root
+# The balance reads each register group's late arrival, with the OCV derate, so the tiles' offset
+# is their flops' late arrival after the clock pin at SS in flat timing (165.6 to 205.4 ps on the
+# layout of commit 6bd306c), not the tile sign-off's mean of early and late (164.5 ps). At 170 the
+# westmost tiles took a delay stage that they did not need and reached 596 ps from the clk port.
+set tile_insertion 185                  ;# ps
+set delay_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set max_delay_stages 6
 set hold_margin 10
