@@ -237,8 +237,8 @@ foreach group $groups {
 }
 puts [format "balance: latest group's flops at %.1f ps" $latest]
 # Each stage takes the delay cell, of those listed, that brings the group nearest the latest, and
-# none if no cell brings it nearer. One BUFx4 on two tile pins adds about 45 ps, so a single cell
-# turned a gap of 18 ps into an excess of 27.
+# none if no cell brings it nearer. One BUFx4 on two tile pins adds 45 ps or more, and with that
+# cell alone every tile group ended 12 to 28 ps after the latest group.
 proc remove_stage {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
