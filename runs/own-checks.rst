@@ -274,32 +274,78 @@ Each check was given a bad input once:
 The slice script used to skip a line it could not read and pass. It now fails on it, which is the
 only change to that script.
 
+Later layouts
+-------------
+
+Flat timing and the clock figures on the top's later layouts, each with the tile's sign-off
+outputs of commit ``41e64e9``. Times are in ps, at SS unless FF is named, in func mode. On the
+first two, shift mode gave the same clock figures and hold within 0.6 ps; the third ran func
+mode only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``6bd306c``
+     - ``b93973a``
+     - ``efbd7b1``
+   * - Top parasitics
+     - sign-off, partial run
+     - sign-off, partial run
+     - the flow's own extraction
+   * - Worst setup slack
+     - +12.5
+     - +6.2
+     - +7.8
+   * - Worst hold slack at FF
+     - -6.4
+     - +6.7
+     - +7.8
+   * - clk port to flop (limit 595)
+     - 517.8 to 593.2
+     - 516.8 to 596.0
+     - 477.0 to 560.7
+   * - Skew across the block (limit 100)
+     - 75.4
+     - 79.2
+     - 83.7
+   * - clk port to flop at FF
+     - 325.3 to 399.2
+     - 324.7 to 384.8
+     - 308.6 to 380.4
+   * - Verdict
+     - flat timing fails (hold at FF)
+     - clock tree fails (latency)
+     - both pass
+
+- ``6bd306c``: the groups balanced, every hold miss on ``s_axis_tdata`` into
+  ``u_stream_in.entry_data`` at FF (ten paths, -6.4 ps at worst). The input budget was launched from
+  a reference flop 307.1 ps after the edge in flat timing, 17.7 ps earlier than the top's own
+  reference. The top's own sign-off read +11.3 ps on the same path.
+- ``b93973a``: the layout SDC asks 25 ps more hold of the core inputs (``constraints/jsa.sdc``),
+  and flat hold passes. The latest flop, in the westmost tiles, came 1 ps past the limit.
+- ``efbd7b1``: the balance took a BUFx4 stage (about 45 ps on two tile pins) for each tile group;
+  it now tries three cells and keeps the nearest (``flow/jsa/clock.tcl``, section BALANCE). The
+  westmost tiles' pins moved from 390 to 350 ps. This column is from the flow's own extraction of
+  the top, not the sign-off's, and the whole ``make own-checks`` run on the sign-off outputs is in
+  ``make-signoff.rst``.
+
 Open
 ----
 
-What failed, and what was not checked:
+What was not checked:
 
-- The block's clock misses its limits at SS in both modes (616.9 ps against 595, and 143 ps of
-  skew against 100), and its skew at FF is 103.9 ps. The tiles are well within theirs. This is for
-  the top's clock trunk, not for the checks.
-- Hold at the stream-in ports fails by up to 22.2 ps at FF, while hold between registers holds.
-  The port budgets count from the mean clock arrival. The SDC's helper takes that mean over every
-  register it sees, and in the flat session these include the 77,744 flops of the tiles, which are
-  clocked earlier than the top's own. The mean late arrival was 518.5 ps over all registers and
-  557.3 ps over the top's own 6,846 at SS (338.6 and 369.9 ps at FF), so the ports are judged
-  against a clock 31 to 39 ps earlier than in the level's own sign-off, which sees the tiles as
-  macros. We have not decided whether the flat check should judge the ports, or measure them from
-  the top's own registers.
+- The first runs above read copies taken while the top's sign-off run was still going, and both
+  layouts have been rebuilt since, so their figures refer to those copies only.
 - The SS and FF parasitics that the sign-off command wrote are the same file at each level, so the
   two corners differ only in their cell libraries.
 - The SRAMs have only a typical view, which serves both corners with the SDC's doubled derate.
 - The simulations are zero-delay, apart from the flops' 20 ps. They shift the chains but do not
   capture through them, and the four-state run keeps every input idle.
-- The routed top of the flow failed only the parasitics check, because its trunk nets shared their
-  buffers' names and sta then dropped their inner nodes (warning 1652). The top has since renamed
-  them, and the sign-off outputs above have no such net.
-- The top's sign-off run was still going when these checks ran, and both layouts have been rebuilt
-  since, so every figure here refers to the copies named above.
+- The flat check judges the core inputs against the mean over every flop of the block, the tiles'
+  too, while the top's own sign-off takes the top's flops. The layout pads for the difference;
+  neither reference is the system's, which the specification leaves to the stream's source.
 
 Commands, from the project's root:
 

@@ -21,6 +21,9 @@ routed tile                jsa_tile  3212f9b  final      +16.7      0         +1
 trunk, taps in tree        jsa       70ec9dd  final      +1.2       0         +10.0        0       7,212
 trunk, east stage          jsa       c864de3  final      +13.7      0         +10.0        0       6,905
 trunk, groups balanced     jsa       f22898e  final      +7.4       0         +10.1        0       7,195
+ECO, taps kept             jsa       6bd306c  final      +4.5       0         +10.0        n/r     n/r
+inputs padded              jsa       b93973a  final      +0.4       0         +10.0        0       7,160
+groups by nearest cell     jsa       efbd7b1  final      +3.2       0         +10.2        0       7,223
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 
 n/r: not run at that stage or not recorded. "(local)" is a run of the flow before it was first
@@ -34,8 +37,9 @@ committed. The records beside this table describe the runs that decided somethin
 - ``tile-route-signoff.rst``: the routed tile and its whole sign-off run.
 - ``top-clock-trunk.rst``: the top's clock trunk and the balancing of its groups.
 - ``top-signoff.rst``: the whole sign-off runs of the top and the ECO they called for.
-- ``own-checks.rst``: the project's own checks and their first results.
+- ``own-checks.rst``: the project's own checks, their first results and the later layouts.
+- ``make-signoff.rst``: ``make signoff`` from a clean checkout, both levels and the own checks.
 
 Pictures of the placed levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
 ``jsa_place_small.png``. Routed levels: ``jsa_tile_route.png`` (commit ``3212f9b``) and
-``jsa_route.png`` (commit ``f22898e``, before the ECO). All are made by ``scripts/picture.tcl``.
+``jsa_route.png`` (commit ``efbd7b1``, after the ECO). All are made by ``scripts/picture.tcl``.
