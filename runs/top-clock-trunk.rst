@@ -33,6 +33,20 @@ Trunk, groups balanced          324 to 360      475 to 585         563 to 615   
 The trunk itself is six BUFx24 stages (root, riser, middle, arm, column, tap) at 40 to 60 ps
 each at SS, so the tile pins come at about 320 ps rather than the planned 250.
 
+Balance by the nearest cell (commit ``efbd7b1``)
+------------------------------------------------
+
+In flat timing of the balanced layout the westmost tiles' flops came 593 to 596 ps after the clk
+port, at the 595 ps limit (``own-checks.rst``, Later layouts). Every tile group had taken one BUFx4
+stage, which on two tile pins adds 45 ps or more, against gaps of about 20 ps, and the balance
+had counted the tiles' flops 170 ps after their pins, the sign-off's mean of early and late
+arrival, where it reads the registers' late arrival. Each stage now tries BUFx4, BUFx12f and
+BUFx24 and keeps the cell that brings the group nearest the latest group, or none, and the tiles
+count 185 ps, their late arrival in flat timing. In the flow's own estimate the tile groups now
+lie at 487 to 510 ps against the latest group's 498 ps (they were at 510 to 526). Flat timing
+on the flow's extraction then read the tile pins at 321 to 350 ps, against 352 to 391 before,
+and the block's flops at 477.0 to 560.7 ps at SS.
+
 SRAM clock pins
 ---------------
 

@@ -93,3 +93,44 @@ run on the same routed database (``build/jsa_exp2``), keeps all 22,113 taps fixe
 run (``--only lvs,electrical,clocks,slack,power,ir``) passed lvs (7 of 7), power, electrical
 and slack. Its IR result had not come in when this record was written. The denser grid brought the
 drop from 2.83% to 1.54% on VDD and 1.62% on VSS, fed at 1,150 and 1,080 points.
+
+Fourth whole run (commit ``6bd306c``), stopped
+----------------------------------------------
+
+The first ``make signoff`` from a clean checkout, of commit ``6bd306c``. The tile gave SIGNOFF
+PASS. The top's run passed every check that had ended (lock, size, structure, design, equiv,
+bench, rtl, coverage, gatesim, crossings, mutants, power, grid, ir, electrical, parasitics,
+slack, corners) but two, placement and lvs, each with the same one item:
+
+::
+
+    FAIL  placement    4 of 5 items passed
+            fail pending/taps: nothing fails under the pending row jsa:placement:taps: remove the row
+    FAIL  lvs          7 of 8 items passed
+            fail pending/wells: nothing fails under the pending row jsa:lvs:wells: remove the row
+
+So the ECO of ``c65885c`` keeps the taps, and the rows had to go. The run was stopped during drc,
+once flat timing of the same layout had found its hold miss at the stream inputs
+(``own-checks.rst``, Later layouts); its log was not kept.
+
+Whole run in ``make signoff`` (commit ``efbd7b1``)
+--------------------------------------------------
+
+With the stream inputs' hold padded in the layout (``b93973a``), the clock groups balanced by the
+nearest delay cell (``efbd7b1``) and no pending row, the top's run in ``make signoff`` from a clean
+checkout gave SIGNOFF PASS, 30 checks passed, in 106 minutes (``make-signoff.rst``):
+
+::
+
+    PASS  placement    4 of 4 items passed, 448 s
+    PASS  lvs          7 of 7 items passed, 1589 s
+    PASS  drc          3 of 3 items passed, 4475 s
+    PASS  slack        39 of 39 items passed, 4715 s
+    PASS  ir           2 of 2 items passed, 5198 s
+    PASS  clocks       16 of 16 items passed, 5918 s
+    SIGNOFF PASS jsa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+From its report: setup +13.2 ps at SS (``s_axis_tdata[10]`` to ``u_stream_in.entry_data[138]``),
+hold +7.7 ps at FF (``u_stream_in.value_data[115]`` to an SRAM's ``wd_in[115]``), IR drop 1.539%
+on VDD and 1.6226% on VSS (at most 2), clock pin slew 33.7 ps at TT, port skew 16.5 ps at SS,
+258 rules of the deck run.
