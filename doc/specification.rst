@@ -12,8 +12,9 @@ column's folded value and adds the products into the round sum.
 The block is built in ASAP7 for a 1.06 GHz core clock. It has two levels.
 The top, ``jsa``, holds the control, the nine SRAMs and the result
 reduction. Sixteen copies of the hardened walk tile, ``jsa_tile``,
-do the arithmetic. Each tile has L multiplier lanes. We build L = 2, which is
-``LANES`` in ``jsa_pkg`` and can be read from the ID register. The reference
+do the arithmetic. Each tile has L multiplier lanes. We build L = 3, which is
+``LANES`` in ``jsa_pkg`` and can be read from the ID register. L = 1 and 2
+remain legal settings. The reference
 model in ``model/`` is bit-exact with the RTL, and every result in these
 documents is defined by it. The ports and registers are specified in
 ``interface.rst``.
@@ -190,7 +191,7 @@ Units
    * - Multiplier lanes
      - tile
      - Operand muxes, 31 x 31 multiplier and product-scanning accumulator,
-       L = 2 lanes.
+       L = 3 lanes, each with its own state read port and weight select.
    * - Fold reduction
      - tile
      - Unreduced 68-bit sum to canonical residue, one per lane.
@@ -202,8 +203,8 @@ Units
        the next columns.
    * - Tile control
      - tile
-     - Step schedule, weight double buffer (two banks of four weights), tile
-       sum and result register.
+     - Step schedule of each lane, weight double buffer (two banks of four
+       weights), tile sum and result register.
 
 The multiplier and the fold are written once (``jsa_mult``, ``jsa_fold``) and
 used by both the tile lanes and the weight generator. Their latencies are
@@ -240,7 +241,9 @@ registers) ends at a register. The RTL allocates the stages as follows, with
      - Carry-propagate add of the product (``MULT_CYCLES``, second cycle).
    * - 4
      - Accumulation into 68 bits. A wrapped term adds the product shifted by
-       one bit as a third row, so it counts three times.
+       one bit as a third row, so it counts three times. A job that continues
+       a cut group, or adds onto the tile sum, starts from a registered
+       residue instead of 0.
    * - 5, 6
      - Six folds of the 68-bit sum in carry-save form, three in each cycle.
    * - 7
@@ -254,12 +257,13 @@ registers) ends at a register. The RTL allocates the stages as follows, with
 The RTL may move stage boundaries, but the sum of its stages from operand
 register to next-state word must stay at 9 or fewer.
 
-**Accumulator width.** The largest sum collects five terms into one
-destination (h_k = e_k in the table above). Coefficient 0 of one extension
-product is a0 b0 + 3 (a1 b3 + a2 b2 + a3 b1), which counts as ten base
-products. The sum is therefore at most 50 (p-1)^2 =
-226,995,494,968,308,531,200. This lies between 2^67 and 2^68, so the
-accumulator has 68 bits.
+**Accumulator width.** The largest sum collects six terms into one
+destination, in step 27 when the final combine merges S(0,0) into S(0,1) and
+h_27 = 0. Coefficient 0 of one extension product is
+a0 b0 + 3 (a1 b3 + a2 b2 + a3 b1), which counts as ten base products, and a
+job can start from a residue below p. The sum is therefore at most
+60 (p-1)^2 + p - 1 = 272,394,593,964,100,943,872. This lies between 2^67 and
+2^68, so the accumulator has 68 bits.
 
 **Fold count.** A fold maps x < 2^n to less than 2^31 + 2^(n-31)(2^24 - 1),
 so each fold removes about 7 bits. Starting from 2^68 - 1, the bound after
@@ -292,37 +296,119 @@ correct. The weight generator uses the same fold.
 Lanes and job sequence
 ======================
 
-A tile keeps two columns in flight, slots A and B, and alternates their steps
-on the lanes. At L = 2 the work is split by coefficient:
+A tile keeps two columns in flight, slots A and B, and alternates their slot
+steps: step k of slot A, then step k of slot B, then step k+1 of slot A. A
+pair-step (step k of both slots) is ``STEP_CYCLES`` cycles. The split of the
+work over the lanes is fixed, so that every tile takes the same number of
+cycles whatever its heights and the sixteen tiles stay in lock step.
 
-* lane 0 computes coefficients 0 and 1 of every destination state,
-* lane 1 computes coefficients 2 and 3 of every destination state.
+**Units.** A slot step is 128 products, which we group into 32 units. A unit
+is the four products of one output coefficient c of one term, and the units
+are ordered by c and then by the term's position p in the destination order
+(below), unit 8c + p. Lane l takes the ``RUN_UNITS`` = ceil(32 / L) units from
+l x ``RUN_UNITS`` on, one product per cycle. A slot step therefore lasts
+4 x ``RUN_UNITS`` cycles and a pair-step ``STEP_CYCLES`` = 8 x ``RUN_UNITS``.
 
-Each output coefficient of a term takes four base products, so in one slot
-step a lane issues 2 coefficients x 8 terms x 4 products = 64 products, one
-per cycle. The height bits decide which destination each term accumulates
-into, but not how many products a lane issues or when, so no lane idles
-whatever the heights are. The job sequence of each lane spans both slots: step
-k of slot A, then step k of slot B, then step k+1 of slot A. A pair-step
-(step k of both slots) is ``STEP_CYCLES`` = 256 / L = 128 cycles. A slot's
-next step starts 64 cycles after its last product of the step before, which
-hides the 9-cycle pipeline.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 38 38
 
-At L = 1 one lane issues all 128 products of a slot step and
-``STEP_CYCLES`` = 256. L = 3 is not built. With private lanes the sixteen
-coefficient jobs of a step (4n products each, n from the table above) cannot
-be shared evenly, and a slot step takes 44 to 48 cycles instead of 42.7. L = 3
-would need a shared job queue and a measured cycle count.
+   * - L
+     - ``STEP_CYCLES``
+     - Lane runs (units)
+     - Output coefficients
+   * - 1
+     - 256
+     - 0 to 31
+     - lane 0 all four
+   * - 2
+     - 128
+     - 0 to 15, 16 to 31
+     - lane 0 c0 and c1, lane 1 c2 and c3
+   * - 3
+     - 88
+     - 0 to 10, 11 to 21, 22 to 31
+     - lane 0 c0 and c1 at p0 to p2, lane 1 c1 at p3 to p7 and c2 at p0 to
+       p5, lane 2 c2 at p6 and p7 and c3
 
-A pair of columns runs for ``PAIR_CYCLES`` = 28 x ``STEP_CYCLES`` +
-``MULT_CYCLES`` + ``FOLD_CYCLES`` + 4 + 32 / L cycles, which is 28 x 128 + 26
-= 3,610 at L = 2. The 26 cycles are the cycle in which START is taken, the two
-column products (8 products a lane for each slot, 16 cycles) and the drain of
-the pipeline (9 cycles). The column products follow step 27 at once and
-accumulate onto the tile sum, so no separate addition is needed. The final
-combine costs no cycle either. In step 27 the terms bound for S(0,0) go to
-S(0,1) when e_28 = 1, and the column product reads 0 as the indicator when
-h_28 = 1.
+We build L = 3. Lane 2 has 10 units and idles for the last four cycles of each
+slot step, so the lanes are busy 256 of 264 lane cycles in a pair-step. A
+slot's next step starts 44 cycles after its last product of the step before,
+which hides the 9-cycle pipeline.
+
+**Destination order.** The eight terms of a step are issued sorted by
+destination state, S'(0,0) first, so the terms of one destination follow each
+other at positions p and form one job per output coefficient. A job
+accumulates its 4n products (n from the table in the walk section) and writes
+one residue into the destination's state word. The order depends only on the
+two height bits of the step, and the mapping of units to lanes and cycles does
+not depend on it at all. A group has at most five terms, and six in step 27
+when the final combine merges S(0,0) into S(0,1).
+
+**Cut jobs.** At L = 3 a lane run can end inside a destination's group, at the
+boundaries between p2 and p3 of coefficient 1 and between p5 and p6 of
+coefficient 2. Two lanes then write into one destination coefficient, and we
+order the two writes:
+
+* the later lane (lane 1 for coefficient 1, lane 2 for coefficient 2) issues
+  its part of the group at the start of its run. It accumulates from 0 and
+  writes a partial residue into the state word,
+* the earlier lane issues its part at the end of its run. Its accumulator
+  starts from the state word, registered three cycles after the job's first
+  product issues, and its residue overwrites the word with the whole sum.
+
+Let a group of g terms be cut into a units on the earlier lane and b = g - a
+on the later one. The later lane's last product issues in cycle 4b - 1 of the
+slot step and its residue is in the word 10 cycles later. The earlier lane's
+first product issues in cycle 44 - 4a and the word is sampled 3 cycles later.
+The gap between the two issues is 45 - 4g, at least 21 cycles, where 7 are
+needed. No other job writes that word in the slot step, and the
+two residues land at least 20 cycles apart. A lane run never starts and ends
+in one group, because a group is at most six units long. Lanes that share an
+output coefficient never land in the same cycle, so each coefficient of the
+state words has one write port. Assertions in the tile control check both
+orderings in every simulation.
+
+**Final products.** The column products follow step 27 at once and
+accumulate onto the tile sum. For each output coefficient, slot A's four
+products and then slot B's four form one job that starts from the tile sum.
+At L = 1 and 2 each lane runs its coefficients in order. At L = 3 lanes 1 and
+2 run coefficients 1 and 2 in cycles 4 to 11 of this phase, and lane 0 runs
+coefficient 3 of slot A in cycles 0 to 3, coefficient 0 in cycles 4 to 11 and
+coefficient 3 of slot B in cycles 12 to 15, from the tile sum that its first
+half wrote. Slot B's indicator can land as late as cycle 9 of the phase, when
+a cut job of step 27 ends at the last cycle of its run, and the first slot B
+product reads it in cycle 9. The final combine costs no cycle. In step 27 the
+terms bound for S(0,0) go to S(0,1) when e_28 = 1, and the column product
+reads 0 as the indicator when h_28 = 1.
+
+**Pair length.** A pair of columns runs for ``PAIR_CYCLES`` = 28 x
+``STEP_CYCLES`` + ``MULT_CYCLES`` + ``FOLD_CYCLES`` + 4 + ``FINAL_CYCLES``
+cycles, with ``FINAL_CYCLES`` = 32, 16 and 16 at L = 1, 2 and 3. The extra
+cycles are the cycle in which START is taken, the final products and the drain
+of the pipeline (9 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - ``STEP_CYCLES``
+     - ``PAIR_CYCLES``
+   * - 1
+     - 256
+     - 7,210
+   * - 2
+     - 128
+     - 3,610
+   * - 3
+     - 88
+     - 2,490
+
+No height pattern changes these figures, so the worst case of a round is also
+its only case. The 88-cycle pair-step is the least for units of four products
+on three lanes (ceil(64 / 3) = 22 units a lane), and a finer split into single
+products would save 2 cycles a pair-step at the cost of cutting jobs at every
+product.
 
 
 Top operation
@@ -820,14 +906,15 @@ script measures every figure in the table.
 Throughput and size
 ===================
 
-At L = 2 a pair of columns takes ``PAIR_CYCLES`` = 3,610 cycles in every
-tile, so a tile finishes a column every 1,805 cycles. Back to back, a round
+At L = 3 a pair of columns takes ``PAIR_CYCLES`` = 2,490 cycles in every
+tile, so a tile finishes a column every 1,245 cycles. Back to back, a round
 takes ceil(N/32) x ``PAIR_CYCLES`` + 1 cycles, and the extra cycle is the
-OP_READ. A 256-column round is therefore 8 pairs and 28,881 cycles, which
-leaves 1,119 cycles within the 30,000-cycle target. At L = 1 a pair takes
-28 x 256 + 42 = 7,210 cycles and the same round 57,681.
+OP_READ. A 256-column round is therefore 8 pairs and 19,921 cycles, which
+leaves 79 cycles within the 20,000 cycles that the goal of 60,000 for
+round_cycles x lanes allows at L = 3. The same round takes 28,881 cycles at
+L = 2 and 57,681 at L = 1.
 
-The testbench measures these round periods at L = 2:
+The testbench measures these round periods at L = 3:
 
 .. list-table::
    :header-rows: 1
@@ -837,13 +924,13 @@ The testbench measures these round periods at L = 2:
      - Round period (cycles)
    * - 40
      - 2
-     - 7,221
+     - 4,981
    * - 256
      - 8
-     - 28,881
+     - 19,921
    * - 512
      - 16
-     - 57,761
+     - 39,841
 
 From idle, OP_START follows 70 cycles after a round is ready, and
 m_axis_tvalid rises 16 cycles after OP_READ. With N > 512 a packet loads only
@@ -853,15 +940,15 @@ packet, about 1,400 cycles at N = 513.
 The workload run of the testbench streams four back-to-back 256-column rounds.
 It prints FIGURE round_cycles, the mean interval between round sums after the
 first, and FIGURE lanes, read from the ID register. The goal is round_cycles x
-lanes at most 60,000, and the run measures 28,881 x 2 = 57,762. Loading the
+lanes at most 60,000, and the run measures 19,921 x 3 = 59,763. Loading the
 next packet (312 beats, about 840 cycles of challenge and 256 of values) and
 forming its weights take far less than a round, so back-to-back rounds do not
 wait for the stream in.
 
 The plan estimated about 27,000 cells per tile and about 17,000 for the top's
-own logic, against locked ceilings of 54,000 and 34,000. The lane count was
-to be set at the first synthesis to come nearest 27,000 cells a tile. That
-synthesis gave the counts below, which are recorded in ``runs/``.
+own logic, against locked ceilings of 54,000 and 34,000. The lane count is set
+at the first synthesis to the value whose tile comes nearest 27,000 cells. The
+syntheses below are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -870,24 +957,24 @@ synthesis gave the counts below, which are recorded in ``runs/``.
      - Cells
      - Flops
      - Cell area
-   * - Tile at L = 2, synthesis
+   * - Tile at L = 2, first synthesis
      - 18,811
      - 4,865
      - 3,061 um2
-   * - Tile at L = 2, placed
-     - 19,566 and 1,220 taps
-     -
-     -
-   * - Top, own logic, synthesis
+   * - Tile at L = 3, first synthesis
+     - 31,501
+     - 5,929
+     - 4,817 um2
+   * - Top, own logic, synthesis at L = 2
      - 22,343
      - 6,931
      -
 
-The tile came to 15,616 cells before the weak full adder FAx1 was barred in
-synthesis. L = 2 stays, because it is the nearest lane count that is built.
-L = 3 would need the shared job queue and a measured cycle count, and neither
-exists. The top's own logic is above its estimate and within its ceiling. In
-all, synthesis gives 16 x 18,811 + 22,343 = 323,319 cells.
+At L = 2 the tile lay 8,200 cells under the estimate, and at L = 3 it lies
+4,500 over it, so L = 3 is the nearest lane count and we build it. The third
+lane adds a multiplier, an accumulator, a fold, its own state read port and
+weight select, and the longer schedule. The top's own logic is above its
+estimate and within its ceiling.
 
 RTL freeze
 ==========

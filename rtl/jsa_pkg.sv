@@ -2,7 +2,7 @@
 package jsa_pkg;
 
   // SIZING
-  localparam int LANES = 2;                     // multiplier lanes per tile, 1 or 2
+  localparam int LANES = 3;                     // multiplier lanes per tile, 1 to 3
   localparam int TILES = 16;
   localparam int TILE_ROWS = 4;
   localparam int TILE_COLUMNS = 4;
@@ -22,8 +22,10 @@ package jsa_pkg;
   // PIPELINE
   localparam int MULT_CYCLES = 2;               // registered a, b to registered product
   localparam int FOLD_CYCLES = 4;               // registered sum to registered residue
-  localparam int STEP_CYCLES = 256 / LANES;     // one step of both slots
-  localparam int PAIR_CYCLES = INDEX_BITS * STEP_CYCLES + MULT_CYCLES + FOLD_CYCLES + 4 + 32 / LANES;
+  localparam int RUN_UNITS = (32 + LANES - 1) / LANES;  // units of four products a lane takes per slot step
+  localparam int STEP_CYCLES = 8 * RUN_UNITS;   // one step of both slots
+  localparam int FINAL_CYCLES = (LANES == 3) ? 16 : 32 / LANES;
+  localparam int PAIR_CYCLES = INDEX_BITS * STEP_CYCLES + MULT_CYCLES + FOLD_CYCLES + 4 + FINAL_CYCLES;
 
   // OPERAND BUS
   typedef enum logic [2:0] {

@@ -78,6 +78,9 @@ module jsa_sequencer
     end else if (pair_running) begin
       pair_cycle <= pair_cycle + 1'b1;
       step_offset <= step_offset + 1'b1;
+      if (step_offset == STEP_END) begin
+        step_offset <= '0;
+      end
       if (step_offset == STEP_END && step != 5'(INDEX_BITS)) begin
         step <= step + 1'b1;
       end

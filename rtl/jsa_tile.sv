@@ -19,11 +19,9 @@ module jsa_tile
 
   localparam int STATE_BANKS = 3;
   localparam int FIELDS = STATE_BANKS * 4 * 4;
-  localparam int LANE_COEFS = 4 / LANES;
-  localparam int COEF_SELECT_W = (LANE_COEFS > 1) ? $clog2(LANE_COEFS) : 1;
 
-  if (LANES != 1 && LANES != 2) begin : g_lane_check
-    $fatal(1, "jsa_tile is built for LANES = 1 or 2. LANES = 3 needs a job queue shared by the lanes and a measured cycle count.");
+  if (LANES < 1 || LANES > 3) begin : g_lane_check
+    $fatal(1, "jsa_tile is built for LANES = 1, 2 or 3");
   end
 
   // Scan chains are stitched in the layout, and test_mode has no use inside the tile. scan_en
@@ -66,18 +64,20 @@ module jsa_tile
   logic [1:0][HEIGHT_W-1:0]           start_height;
   logic [1:0][HEIGHT_W-1:0]           end_height;
   logic [1:0][EXT_W-1:0]              active_value;
-  logic [FIELDS-1:0]                  read_select;
-  logic                               read_one;
-  logic [COEF_W-1:0]                  read_coefficient;
+  logic [LANES-1:0][FIELDS-1:0]       read_select;
+  logic [LANES-1:0]                   read_one;
+  logic [LANES-1:0][COEF_W-1:0]       read_coefficient;
+  logic [LANES-1:0][FIELDS-1:0]       init_select;
+  logic [LANES-1:0][COEF_W-1:0]       init_state;
   logic [FIELDS-1:0]                  state_write;
-  logic [EXT_W-1:0]                   b_word;
+  logic [3:0][COEF_W-1:0]             write_data;
+  logic [LANES-1:0][EXT_W-1:0]        b_word;
   logic [LANES-1:0][3:0]              b_select;
   logic [LANES-1:0]                   wrap;
-  logic                               job_start;
-  logic                               job_last;
-  logic                               sum_init;
-  logic [COEF_SELECT_W-1:0]           coefficient;
-  logic [EXT_W-1:0]                   tile_sum;
+  logic [LANES-1:0]                   job_start;
+  logic [LANES-1:0]                   job_last;
+  logic [LANES-1:0]                   job_init;
+  logic [LANES-1:0][COEF_W-1:0]       init_value;
   logic [LANES-1:0]                   lane_valid;
   logic [LANES-1:0][COEF_W-1:0]       lane_result;
 
@@ -100,15 +100,17 @@ module jsa_tile
     .active_value        (active_value),
     .read_select         (read_select),
     .read_one            (read_one),
+    .init_select         (init_select),
+    .init_state          (init_state),
     .state_write         (state_write),
+    .write_data          (write_data),
     .b_word              (b_word),
     .b_select            (b_select),
     .wrap                (wrap),
     .job_start           (job_start),
     .job_last            (job_last),
-    .sum_init            (sum_init),
-    .coefficient         (coefficient),
-    .tile_sum            (tile_sum),
+    .job_init            (job_init),
+    .init_value          (init_value),
     .lane_valid          (lane_valid),
     .lane_result         (lane_result),
     .res_data            (res_data),
@@ -126,8 +128,10 @@ module jsa_tile
     .read_select         (read_select),
     .read_one            (read_one),
     .read_coefficient    (read_coefficient),
+    .init_select         (init_select),
+    .init_state          (init_state),
     .state_write         (state_write),
-    .lane_result         (lane_result),
+    .write_data          (write_data),
     .first_start_height  (first_start_height),
     .first_end_height    (first_end_height),
     .start_height        (start_height),
@@ -139,15 +143,14 @@ module jsa_tile
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     jsa_tile_lane u_lane (
       .clk           (clk),
-      .a_coefficient (read_coefficient),
-      .b_word        (b_word),
+      .a_coefficient (read_coefficient[lane]),
+      .b_word        (b_word[lane]),
       .b_select      (b_select[lane]),
       .wrap          (wrap[lane]),
-      .job_start     (job_start),
-      .job_last      (job_last),
-      .sum_init      (sum_init),
-      .coefficient   (coefficient),
-      .tile_sum      (tile_sum[lane*LANE_COEFS*COEF_W +: LANE_COEFS*COEF_W]),
+      .job_start     (job_start[lane]),
+      .job_last      (job_last[lane]),
+      .job_init      (job_init[lane]),
+      .init_value    (init_value[lane]),
       .result_valid  (lane_valid[lane]),
       .result        (lane_result[lane])
     );

@@ -3,9 +3,7 @@ module jsa_tile_ctrl
   import jsa_pkg::*;
 #(
   localparam int STATE_BANKS = 3,
-  localparam int FIELDS = STATE_BANKS * 4 * 4,
-  localparam int LANE_COEFS = 4 / LANES,
-  localparam int COEF_SELECT_W = (LANE_COEFS > 1) ? $clog2(LANE_COEFS) : 1
+  localparam int FIELDS = STATE_BANKS * 4 * 4
 ) (
   input  logic                               clk,
   input  logic                               reset_n,
@@ -23,17 +21,19 @@ module jsa_tile_ctrl
   input  logic [1:0][HEIGHT_W-1:0]           start_height,
   input  logic [1:0][HEIGHT_W-1:0]           end_height,
   input  logic [1:0][EXT_W-1:0]              active_value,
-  output logic [FIELDS-1:0]                  read_select,
-  output logic                               read_one,
+  output logic [LANES-1:0][FIELDS-1:0]       read_select,
+  output logic [LANES-1:0]                   read_one,
+  output logic [LANES-1:0][FIELDS-1:0]       init_select,         // field that a continued job starts from
+  input  logic [LANES-1:0][COEF_W-1:0]       init_state,
   output logic [FIELDS-1:0]                  state_write,
-  output logic [EXT_W-1:0]                   b_word,
+  output logic [3:0][COEF_W-1:0]             write_data,
+  output logic [LANES-1:0][EXT_W-1:0]        b_word,
   output logic [LANES-1:0][3:0]              b_select,
   output logic [LANES-1:0]                   wrap,
-  output logic                               job_start,
-  output logic                               job_last,
-  output logic                               sum_init,
-  output logic [COEF_SELECT_W-1:0]           coefficient,
-  output logic [EXT_W-1:0]                   tile_sum,
+  output logic [LANES-1:0]                   job_start,
+  output logic [LANES-1:0]                   job_last,
+  output logic [LANES-1:0]                   job_init,
+  output logic [LANES-1:0][COEF_W-1:0]       init_value,
   input  logic [LANES-1:0]                   lane_valid,
   input  logic [LANES-1:0][COEF_W-1:0]       lane_result,
   output logic [EXT_W-1:0]                   res_data,
@@ -41,28 +41,42 @@ module jsa_tile_ctrl
 );
 
   // SCHEDULE LENGTHS
-  // The final products follow step 27 at once, with no gap. Slot B's indicator, state (0,1), has
-  // its last product issued at least eight cycles before the end of step 27, because states (1,0)
-  // and (1,1) take two terms or more in every step and are issued after it. The four slot A
-  // products go first, so slot B's indicator is read 14 cycles after that last product, and its
-  // residue lands MULT_CYCLES + FOLD_CYCLES + 4 cycles after issue.
-  localparam int SLOT_BITS = 5 + COEF_SELECT_W;                 // counter bits of one slot step
-  localparam int COUNT_W = SLOT_BITS + 1;
-  localparam int FINAL_CYCLES = 8 * LANE_COEFS;
+  // A slot step is 32 units, one unit being the four products of one output coefficient of one
+  // term. Lane l takes the units l * RUN_UNITS onwards, ordered by coefficient and then by term
+  // position, so the split does not depend on the heights.
+  localparam int SLOT_CYCLES = 4 * RUN_UNITS;
+  localparam int COUNT_W = $clog2(SLOT_CYCLES);
   localparam int DRAIN_CYCLES = MULT_CYCLES + FOLD_CYCLES + 3;
   localparam int TAG_STAGES = MULT_CYCLES + FOLD_CYCLES + 3;
   localparam int FINAL_BANK_A = (2 * INDEX_BITS - 2) % STATE_BANKS;
   localparam int FINAL_BANK_B = (2 * INDEX_BITS - 1) % STATE_BANKS;
 
-  // A lane count other than 1 or 2 is refused by jsa_tile.
-  if (LANES == 1 || LANES == 2) begin : g_schedule_check
-    if (PAIR_CYCLES != 1 + INDEX_BITS * STEP_CYCLES + FINAL_CYCLES + DRAIN_CYCLES) begin : g_pair
-      $fatal(1, "PAIR_CYCLES does not match the tile schedule");
-    end
-    if (MULT_CYCLES + FOLD_CYCLES > 10) begin : g_latency
-      $fatal(1, "the final products need MULT_CYCLES + FOLD_CYCLES <= 10");
-    end
+  if (STEP_CYCLES != 2 * SLOT_CYCLES || PAIR_CYCLES != 1 + INDEX_BITS * STEP_CYCLES + FINAL_CYCLES + DRAIN_CYCLES) begin : g_pair
+    $fatal(1, "STEP_CYCLES or PAIR_CYCLES does not match the tile schedule");
   end
+  if (FINAL_CYCLES - 1 >= 2 ** COUNT_W || DRAIN_CYCLES - 1 >= 2 ** COUNT_W) begin : g_count
+    $fatal(1, "the phase counter is too narrow");
+  end
+  if (MULT_CYCLES + FOLD_CYCLES != 6) begin : g_latency
+    $fatal(1, "the final products are timed for MULT_CYCLES + FOLD_CYCLES = 6");
+  end
+
+  function automatic int unit_first(input int lane);
+    return lane * RUN_UNITS;
+  endfunction
+
+  function automatic int unit_count(input int lane);
+    return (32 - lane * RUN_UNITS < RUN_UNITS) ? 32 - lane * RUN_UNITS : RUN_UNITS;
+  endfunction
+
+  function automatic int unit_end(input int lane);
+    return unit_first(lane) + unit_count(lane) - 1;
+  endfunction
+
+  // Output coefficients whose state fields a lane writes.
+  function automatic bit writes_coefficient(input int lane, input int coef);
+    return coef >= unit_first(lane) / 8 && coef <= unit_end(lane) / 8;
+  endfunction
 
   // OPERATION DECODE
   logic op_weight;
@@ -91,31 +105,38 @@ module jsa_tile_ctrl
 
   phase_t             phase_q;
   logic [COUNT_W-1:0] count_q;
+  logic               slot_q;
   logic [4:0]         step_q;
   logic [1:0]         write_bank_q;                 // state bank written in this slot step
   logic [3:0]         mask_q [2];                   // states that took a term in the slot's last step
   logic               slot_end;
   logic [3:0]         destination_mask;
 
-  assign slot_end = phase_q == STEPS && &count_q[SLOT_BITS-1:0];
+  assign slot_end = phase_q == STEPS && count_q == COUNT_W'(SLOT_CYCLES - 1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       phase_q <= IDLE;
       count_q <= '0;
+      slot_q <= 1'b0;
       step_q <= '0;
     end else if (op_start) begin
       phase_q <= STEPS;
       count_q <= '0;
+      slot_q <= 1'b0;
       step_q <= '0;
     end else begin
       count_q <= count_q + 1'b1;
       case (phase_q)
         STEPS: begin
-          if (&count_q && step_q == 5'(INDEX_BITS - 1)) begin
-            phase_q <= FINAL;
-          end else if (&count_q) begin
-            step_q <= step_q + 1'b1;
+          if (slot_end) begin
+            count_q <= '0;
+            slot_q <= !slot_q;
+            if (slot_q && step_q == 5'(INDEX_BITS - 1)) begin
+              phase_q <= FINAL;
+            end else if (slot_q) begin
+              step_q <= step_q + 1'b1;
+            end
           end
         end
         FINAL: begin
@@ -146,27 +167,7 @@ module jsa_tile_ctrl
 
   always_ff @(posedge clk) begin
     if (slot_end) begin
-      mask_q[count_q[SLOT_BITS]] <= destination_mask;
-    end
-  end
-
-  // COUNTER FIELDS
-  // A slot step issues product i of term position p for coefficient c of the lane at count
-  // {slot, c, p, i}. The final products run at count {c, slot, i}.
-  logic [1:0]               product_index;
-  logic [2:0]               position;
-  logic [COEF_SELECT_W-1:0] lane_coef;
-  logic                     slot;
-
-  always_comb begin
-    product_index = count_q[1:0];
-    position = count_q[4:2];
-    if (phase_q == FINAL) begin
-      slot = count_q[2];
-      lane_coef = count_q[3 +: COEF_SELECT_W];
-    end else begin
-      slot = count_q[SLOT_BITS];
-      lane_coef = count_q[5 +: COEF_SELECT_W];
+      mask_q[slot_q] <= destination_mask;
     end
   end
 
@@ -185,8 +186,8 @@ module jsa_tile_ctrl
   logic                merge;
 
   always_comb begin
-    next_slot = !count_q[SLOT_BITS];
-    next_step = count_q[SLOT_BITS] ? step_q + 1'b1 : step_q;
+    next_slot = !slot_q;
+    next_step = slot_q ? step_q + 1'b1 : step_q;
     next_h = start_height[next_slot];
     next_e = end_height[next_slot];
     if (op_start) begin
@@ -209,12 +210,12 @@ module jsa_tile_ctrl
   end
 
   // TERM ORDER
-  // The eight terms (c, l, a) of a step are issued sorted by destination state, so the terms of
-  // one destination follow each other and form one job. The order depends only on the height bits.
-  logic [1:0]          destination [8];
-  logic [2:0]          term;
-  logic                group_first;
-  logic                group_last;
+  // The eight terms (c, l, a) of a step are sorted by destination state, so the terms of one
+  // destination follow each other and form one job. The order depends only on the height bits.
+  logic [1:0] destination [8];
+  logic [2:0] order [8];                            // term at each position
+  logic [7:0] group_first;                          // by position
+  logic [7:0] group_last;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -236,20 +237,22 @@ module jsa_tile_ctrl
 
   always_comb begin
     destination_mask = '0;
-    term = '0;
-    group_first = 1'b0;
-    group_last = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      order[p] = '0;
+    end
+    group_first = '0;
+    group_last = '0;
     for (int t = 0; t < 8; t++) begin
-      logic [2:0] lower;
+      logic [2:0] rank;
       logic [2:0] same_before;
       logic [2:0] same_after;
       destination_mask[destination[t]] = 1'b1;
-      lower = '0;
+      rank = '0;
       same_before = '0;
       same_after = '0;
       for (int u = 0; u < 8; u++) begin
-        if (destination[u] < destination[t]) begin
-          lower = lower + 1'b1;
+        if (destination[u] < destination[t] || (destination[u] == destination[t] && u < t)) begin
+          rank = rank + 1'b1;
         end
         if (destination[u] == destination[t] && u < t) begin
           same_before = same_before + 1'b1;
@@ -258,86 +261,170 @@ module jsa_tile_ctrl
           same_after = same_after + 1'b1;
         end
       end
-      if (lower + same_before == position) begin
-        term = 3'(t);
-        group_first = same_before == 3'd0;
-        group_last = same_after == 3'd0;
-      end
+      order[rank] = 3'(t);
+      group_first[rank] = same_before == 3'd0;
+      group_last[rank] = same_after == 3'd0;
     end
   end
 
   // ISSUE DECODE
   typedef struct packed {
-    logic                     last;
-    logic                     to_sum;
-    logic [1:0]               bank;
-    logic [1:0]               state;
-    logic [COEF_SELECT_W-1:0] coefficient;
+    logic       last;
+    logic       to_sum;
+    logic [1:0] bank;
+    logic [1:0] state;
+    logic [1:0] coefficient;
   } tag_t;
 
-  logic [1:0]               source;
-  logic                     index_bit;
-  logic [1:0]               read_bank;
-  logic [1:0]               final_bank;
-  logic [FIELDS-1:0]        read_select_d;
-  logic                     read_one_d;
-  logic [9:0]               weight_select_d;
-  logic                     job_start_d;
-  logic                     job_last_d;
-  logic [LANES-1:0][3:0]    b_select_d;
-  logic [LANES-1:0]         wrap_d;
-  tag_t                     tag_d;
+  logic [1:0]                   read_bank;
+  logic [LANES-1:0][FIELDS-1:0] read_select_d;
+  logic [LANES-1:0]             read_one_d;
+  logic [LANES-1:0][9:0]        weight_select_d;
+  logic [LANES-1:0]             job_start_d;
+  logic [LANES-1:0]             job_last_d;
+  logic [LANES-1:0]             job_init_d;
+  logic [LANES-1:0]             init_from_sum_d;
+  logic [LANES-1:0][FIELDS-1:0] init_select_d;
+  logic [LANES-1:0][3:0]        b_select_d;
+  logic [LANES-1:0]             wrap_d;
+  tag_t                         tag_d [LANES];
 
-  assign source = term[2:1];
-  assign index_bit = term[0] ^ bit_h ^ term[2];
   assign read_bank = write_bank_q == 2'd2 ? 2'd0 : write_bank_q + 1'b1;
-  assign final_bank = slot ? 2'(FINAL_BANK_B) : 2'(FINAL_BANK_A);
 
-  always_comb begin
-    read_select_d = '0;
-    read_one_d = 1'b0;
-    weight_select_d = '0;
-    job_start_d = 1'b0;
-    job_last_d = 1'b0;
-    tag_d = '{last: 1'b0, to_sum: 1'b0, bank: write_bank_q, state: destination[term], coefficient: lane_coef};
-    case (phase_q)
-      STEPS: begin
-        if (step_q == '0) begin
-          read_one_d = source == 2'd0 && product_index == 2'd0;
-        end else if (mask_q[slot][source]) begin
-          read_select_d[{read_bank, source, product_index}] = 1'b1;
-        end
-        weight_select_d[{1'b0, step_q[0], term[0], index_bit}] = 1'b1;
-        job_start_d = group_first && product_index == 2'd0;
-        job_last_d = group_last && product_index == 2'd3;
-        tag_d.last = job_last_d;
-      end
-      FINAL: begin
-        if (mask_q[slot][1] && !start_height[slot][INDEX_BITS]) begin
-          read_select_d[{final_bank, 2'd1, product_index}] = 1'b1;
-        end
-        weight_select_d[8 + 32'(slot)] = 1'b1;
-        job_start_d = !slot && product_index == 2'd0;
-        job_last_d = slot && product_index == 2'd3;
-        tag_d.last = job_last_d;
-        tag_d.to_sum = 1'b1;
-      end
-      default: begin
-      end
-    endcase
-  end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_issue
+    localparam int FIRST = unit_first(lane);
+    localparam int COUNT = unit_count(lane);
+    localparam int LAST_UNIT = unit_end(lane);
+    localparam logic [2:0] END_POSITION = 3'(LAST_UNIT % 8);
+    localparam logic [1:0] END_COEFFICIENT = 2'(LAST_UNIT / 8);
+    localparam bit CUT_AT_END = LAST_UNIT % 8 != 7;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] coef;
-      coef = 3'(lane * LANE_COEFS) + 3'(lane_coef);
-      b_select_d[lane] = 4'b0001 << 2'(coef[1:0] - product_index);
-      wrap_d[lane] = {1'b0, product_index} > coef;
+    logic [1:0] product_index;
+    logic [4:0] run_unit;
+    logic [4:0] unit;
+    logic       active;
+    logic       slot;
+    logic [1:0] coefficient;
+    logic [2:0] position;
+    logic [2:0] term;
+    logic [1:0] source;
+    logic       index_bit;
+    logic [1:0] final_bank;
+    logic       continued;
+
+    assign product_index = count_q[1:0];
+    assign run_unit = 5'(count_q[COUNT_W-1:2]);
+    assign unit = 5'(FIRST) + run_unit;
+    assign position = unit[2:0];
+    assign term = order[position];
+    assign source = term[2:1];
+    assign index_bit = term[0] ^ bit_h ^ term[2];
+
+    // The last job of a run that ends inside a destination's group is continued from the
+    // residue that the next lane leaves in the state field. That lane issues its part of the
+    // group at the start of its run, so the residue lands at least 20 cycles before it is read.
+    assign continued = CUT_AT_END && coefficient == END_COEFFICIENT && !group_last[END_POSITION]
+      && destination[term] == destination[order[END_POSITION]];
+
+    // FINAL PRODUCTS
+    // Each output coefficient accumulates slot A's and then slot B's product onto the tile sum.
+    // At L = 3 lanes 1 and 2 take coefficients 1 and 2 from cycle 4, and lane 0 takes
+    // coefficient 0 between two halves of coefficient 3. Slot B's indicator can land until
+    // cycle 9 of this phase, and the first slot B product reads it in cycle 9.
+    logic       final_active;
+    logic       final_slot;
+    logic [1:0] final_coefficient;
+    logic       final_start;
+    logic       final_last;
+
+    always_comb begin
+      if (LANES == 3) begin
+        final_active = lane == 0 || (count_q >= COUNT_W'(4) && count_q < COUNT_W'(12));
+        final_slot = count_q[3];
+        final_coefficient = 2'(lane);
+        final_start = count_q == COUNT_W'(4);
+        final_last = count_q == COUNT_W'(11);
+        if (lane == 0 && (count_q < COUNT_W'(4) || count_q >= COUNT_W'(12))) begin
+          final_coefficient = 2'd3;
+          final_start = count_q[1:0] == 2'd0;
+          final_last = count_q[1:0] == 2'd3;
+        end
+      end else begin
+        final_active = 1'b1;
+        final_slot = count_q[2];
+        final_coefficient = 2'(lane * (4 / LANES)) + 2'(count_q >> 3);
+        final_start = count_q[2:0] == 3'd0;
+        final_last = count_q[2:0] == 3'd7;
+      end
     end
+
+    always_comb begin
+      if (phase_q == FINAL) begin
+        active = final_active;
+        slot = final_slot;
+        coefficient = final_coefficient;
+      end else begin
+        active = run_unit < 5'(COUNT);
+        slot = slot_q;
+        coefficient = unit[4:3];
+      end
+    end
+
+    assign final_bank = slot ? 2'(FINAL_BANK_B) : 2'(FINAL_BANK_A);
+
+    always_comb begin
+      read_select_d[lane] = '0;
+      read_one_d[lane] = 1'b0;
+      weight_select_d[lane] = '0;
+      job_start_d[lane] = 1'b0;
+      job_last_d[lane] = 1'b0;
+      job_init_d[lane] = 1'b0;
+      init_from_sum_d[lane] = 1'b0;
+      init_select_d[lane] = '0;
+      tag_d[lane] = '{last: 1'b0, to_sum: 1'b0, bank: write_bank_q, state: destination[term], coefficient: coefficient};
+      case (phase_q)
+        STEPS: begin
+          if (active) begin
+            if (step_q == '0) begin
+              read_one_d[lane] = source == 2'd0 && product_index == 2'd0;
+            end else if (mask_q[slot][source]) begin
+              read_select_d[lane][{read_bank, source, product_index}] = 1'b1;
+            end
+            weight_select_d[lane][{1'b0, step_q[0], term[0], index_bit}] = 1'b1;
+            job_start_d[lane] = (group_first[position] || run_unit == '0) && product_index == 2'd0;
+            job_last_d[lane] = (group_last[position] || run_unit == 5'(COUNT - 1)) && product_index == 2'd3;
+            job_init_d[lane] = job_start_d[lane] && continued;
+            init_select_d[lane][{write_bank_q, destination[term], coefficient}] = 1'b1;
+          end
+          tag_d[lane].last = job_last_d[lane];
+        end
+        FINAL: begin
+          if (active) begin
+            if (mask_q[slot][1] && !start_height[slot][INDEX_BITS]) begin
+              read_select_d[lane][{final_bank, 2'd1, product_index}] = 1'b1;
+            end
+            weight_select_d[lane][8 + 32'(slot)] = 1'b1;
+            job_start_d[lane] = final_start;
+            job_last_d[lane] = final_last;
+            job_init_d[lane] = final_start;
+            init_from_sum_d[lane] = 1'b1;
+          end
+          tag_d[lane].last = job_last_d[lane];
+          tag_d[lane].to_sum = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    assign b_select_d[lane] = 4'b0001 << 2'(coefficient - product_index);
+    assign wrap_d[lane] = product_index > coefficient;
   end
 
   // ISSUE REGISTERS
-  logic [9:0] weight_select_q;
+  logic [LANES-1:0][9:0] weight_select_q;
+  logic [LANES-1:0]      init_from_sum;
+  logic [LANES-1:0][1:0] init_coefficient;
 
   always_ff @(posedge clk) begin
     read_select <= read_select_d;
@@ -345,17 +432,27 @@ module jsa_tile_ctrl
     weight_select_q <= weight_select_d;
     b_select <= b_select_d;
     wrap <= wrap_d;
-    sum_init <= phase_q == FINAL;
-    coefficient <= lane_coef;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (job_start_d[lane]) begin
+        init_select[lane] <= init_select_d[lane];
+        init_from_sum[lane] <= init_from_sum_d[lane];
+        init_coefficient[lane] <= tag_d[lane].coefficient;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      job_start <= 1'b0;
-      job_last <= 1'b0;
+      job_start <= '0;
+      job_last <= '0;
+      job_init <= '0;
     end else begin
       job_start <= job_start_d;
       job_last <= job_last_d;
+      job_init <= job_init_d;
     end
   end
 
@@ -381,12 +478,14 @@ module jsa_tile_ctrl
   end
 
   always_comb begin
-    b_word = '0;
-    for (int entry = 0; entry < 8; entry++) begin
-      b_word |= {EXT_W{weight_select_q[entry]}} & weight[entry];
-    end
-    for (int value_slot = 0; value_slot < 2; value_slot++) begin
-      b_word |= {EXT_W{weight_select_q[8+value_slot]}} & active_value[value_slot];
+    for (int lane = 0; lane < LANES; lane++) begin
+      b_word[lane] = '0;
+      for (int entry = 0; entry < 8; entry++) begin
+        b_word[lane] |= {EXT_W{weight_select_q[lane][entry]}} & weight[entry];
+      end
+      for (int value_slot = 0; value_slot < 2; value_slot++) begin
+        b_word[lane] |= {EXT_W{weight_select_q[lane][8+value_slot]}} & active_value[value_slot];
+      end
     end
   end
 
@@ -395,45 +494,65 @@ module jsa_tile_ctrl
   // Writes are enabled by the tag's last flag, which has a reset, and not by the lanes' valid
   // bits. The fold has no reset, so after a short reset its valid bits can still hold power-up
   // values, and a reset in the middle of a pair must also drop the jobs that are in flight.
-  tag_t tag_q [TAG_STAGES];
-  tag_t landing;
+  tag_t tag_q [LANES][TAG_STAGES];
+  tag_t landing [LANES];
 
   always_ff @(posedge clk) begin
-    tag_q[0] <= tag_d;
-    for (int stage = 1; stage < TAG_STAGES; stage++) begin
-      tag_q[stage] <= tag_q[stage-1];
-    end
-    if (!reset_n) begin
-      for (int stage = 0; stage < TAG_STAGES; stage++) begin
-        tag_q[stage].last <= 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tag_q[lane][0] <= tag_d[lane];
+      for (int stage = 1; stage < TAG_STAGES; stage++) begin
+        tag_q[lane][stage] <= tag_q[lane][stage-1];
+      end
+      if (!reset_n) begin
+        for (int stage = 0; stage < TAG_STAGES; stage++) begin
+          tag_q[lane][stage].last <= 1'b0;
+        end
       end
     end
   end
 
-  assign landing = tag_q[TAG_STAGES-1];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_landing
+    assign landing[lane] = tag_q[lane][TAG_STAGES-1];
+  end
 
+  // STATE WRITES
+  // Two lanes share an output coefficient only where a run boundary cuts it, and their jobs
+  // land at least 20 cycles apart, so each coefficient takes one lane's residue at a time.
   always_comb begin
-    for (int bank = 0; bank < STATE_BANKS; bank++) begin
-      for (int state = 0; state < 4; state++) begin
-        for (int coef = 0; coef < 4; coef++) begin
-          state_write[(bank * 4 + state) * 4 + coef] = landing.last && !landing.to_sum
-            && landing.bank == 2'(bank) && landing.state == 2'(state) && landing.coefficient == COEF_SELECT_W'(coef % LANE_COEFS);
+    state_write = '0;
+    write_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int coef = 0; coef < 4; coef++) begin
+        if (writes_coefficient(lane, coef) && landing[lane].last && !landing[lane].to_sum && landing[lane].coefficient == 2'(coef)) begin
+          state_write[(int'(landing[lane].bank) * 4 + int'(landing[lane].state)) * 4 + coef] = 1'b1;
+          write_data[coef] |= lane_result[lane];
         end
       end
     end
   end
 
   // TILE SUM
-  logic sum_clear;
+  logic [EXT_W-1:0] tile_sum;
+  logic             sum_clear;
 
   assign sum_clear = !reset_n || op_read;
 
   for (genvar coef = 0; coef < 4; coef++) begin : g_sum
     logic              sum_write;
+    logic [COEF_W-1:0] sum_data;
     logic              sum_clk;
     logic [COEF_W-1:0] sum_q;
 
-    assign sum_write = landing.last && landing.to_sum && landing.coefficient == COEF_SELECT_W'(coef % LANE_COEFS);
+    always_comb begin
+      sum_write = 1'b0;
+      sum_data = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (landing[lane].last && landing[lane].to_sum && landing[lane].coefficient == 2'(coef)) begin
+          sum_write = 1'b1;
+          sum_data |= lane_result[lane];
+        end
+      end
+    end
 
     jsa_clock_gate u_gate (
       .clk       (clk),
@@ -443,10 +562,18 @@ module jsa_tile_ctrl
     );
 
     always_ff @(posedge sum_clk) begin
-      sum_q <= sum_clear ? '0 : lane_result[coef / LANE_COEFS];
+      sum_q <= sum_clear ? '0 : sum_data;
     end
 
     assign tile_sum[coef*COEF_W +: COEF_W] = sum_q;
+  end
+
+  // CONTINUED JOBS
+  // The start value is registered from a field that no lane writes while the job is in flight.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      init_value[lane] <= init_from_sum[lane] ? tile_sum[init_coefficient[lane]*COEF_W +: COEF_W] : init_state[lane];
+    end
   end
 
   // RESULT REGISTER
@@ -475,7 +602,12 @@ module jsa_tile_ctrl
 `ifndef SYNTHESIS
   // A netlist powers up in any state, and the top passes its reset to the tile a few cycles
   // later, so the checks start at the tile's first reset.
-  bit checks_on = 1'b0;
+  bit               checks_on = 1'b0;
+  bit               field_written [FIELDS];       // written since its bank became the write bank
+  logic [LANES-1:0] init_check_q [2];
+  logic [1:0]       next_write_bank;
+
+  assign next_write_bank = op_start ? 2'd0 : read_bank;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -484,17 +616,55 @@ module jsa_tile_ctrl
   end
 
   always @(posedge clk) begin
+    init_check_q[0] <= job_init & ~init_from_sum;
+    init_check_q[1] <= init_check_q[0];
+    for (int field = 0; field < FIELDS; field++) begin
+      if (state_write[field]) begin
+        field_written[field] <= 1'b1;
+      end
+      if ((op_start || slot_end) && field / 16 == int'(next_write_bank)) begin
+        field_written[field] <= 1'b0;
+      end
+    end
+  end
+
+  // The continued job's start value is registered in this cycle.
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < FIELDS; field++) begin
+        if (checks_on && reset_n && init_check_q[1][lane] && init_select[lane][field]) begin
+          assert (field_written[field]) else $error("lane %0d continues field %0d before the next lane's residue is in it", lane, field);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
     if (checks_on && reset_n && op_start) begin
       assert (phase_q == IDLE) else $error("OP_START less than PAIR_CYCLES after the previous START");
     end
     if (checks_on && reset_n && op_weight) begin
-      assert (weight_select_q[{1'b0, op_slot, 2'b00} +: 4] == 4'b0000) else $error("OP_WEIGHT into weight bank %0d while the lanes read it", op_slot);
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (weight_select_q[lane][{1'b0, op_slot, 2'b00} +: 4] == 4'b0000) else $error("OP_WEIGHT into weight bank %0d while lane %0d reads it", op_slot, lane);
+      end
     end
     if (checks_on && reset_n && op_read) begin
       assert (phase_q == IDLE) else $error("OP_READ before the pair's products are in the tile sum");
     end
-    if (checks_on && reset_n && landing.last) begin
-      assert (&lane_valid) else $error("a lane result is missing where a job lands");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (checks_on && reset_n && landing[lane].last) begin
+        assert (lane_valid[lane]) else $error("lane %0d has no result where its job lands", lane);
+      end
+    end
+    for (int coef = 0; coef < 4; coef++) begin
+      int writers;
+      writers = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        writers += int'(landing[lane].last && !landing[lane].to_sum && landing[lane].coefficient == 2'(coef));
+      end
+      if (checks_on && reset_n) begin
+        assert (writers <= 1) else $error("%0d lanes write coefficient %0d of the state in one cycle", writers, coef);
+      end
     end
   end
 `endif

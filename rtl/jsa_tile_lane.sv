@@ -1,10 +1,7 @@
 // Multiplier lane: operand registers, base-field product, accumulator and fold.
 module jsa_tile_lane
   import jsa_pkg::*;
-#(
-  localparam int LANE_COEFS = 4 / LANES,
-  localparam int COEF_SELECT_W = (LANE_COEFS > 1) ? $clog2(LANE_COEFS) : 1
-) (
+(
   input  logic                               clk,
   input  logic [COEF_W-1:0]                  a_coefficient,
   input  logic [EXT_W-1:0]                   b_word,
@@ -12,9 +9,8 @@ module jsa_tile_lane
   input  logic                               wrap,         // term of x^4, counted three times
   input  logic                               job_start,
   input  logic                               job_last,
-  input  logic                               sum_init,     // job starts from the tile sum
-  input  logic [COEF_SELECT_W-1:0]           coefficient,  // coefficient of the job within the lane
-  input  logic [LANE_COEFS-1:0][COEF_W-1:0]  tile_sum,
+  input  logic                               job_init,     // job starts from init_value, not from 0
+  input  logic [COEF_W-1:0]                  init_value,
   output logic                               result_valid,
   output logic [COEF_W-1:0]                  result
 );
@@ -39,17 +35,16 @@ module jsa_tile_lane
   // JOB FLAGS
   // The flags travel beside the operands and meet the product at the accumulator.
   typedef struct packed {
-    logic                     wrap;
-    logic                     start;
-    logic                     last;
-    logic                     init;
-    logic [COEF_SELECT_W-1:0] coefficient;
+    logic wrap;
+    logic start;
+    logic last;
+    logic init;
   } job_flags_t;
 
   job_flags_t flags_q [MULT_CYCLES+1];
 
   always_ff @(posedge clk) begin
-    flags_q[0] <= '{wrap: wrap, start: job_start, last: job_last, init: sum_init, coefficient: coefficient};
+    flags_q[0] <= '{wrap: wrap, start: job_start, last: job_last, init: job_init};
     for (int stage = 1; stage <= MULT_CYCLES; stage++) begin
       flags_q[stage] <= flags_q[stage-1];
     end
@@ -82,7 +77,7 @@ module jsa_tile_lane
     if (!product_flags.start) begin
       base = acc_q;
     end else if (product_flags.init) begin
-      base = {{(ACC_W-COEF_W){1'b0}}, tile_sum[product_flags.coefficient]};
+      base = {{(ACC_W-COEF_W){1'b0}}, init_value};
     end else begin
       base = '0;
     end

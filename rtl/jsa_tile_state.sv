@@ -11,19 +11,19 @@ module jsa_tile_state
   input  logic [1:0]                         shadow_height_write,
   input  logic [1:0]                         shadow_value_write,
   input  logic                               pair_start,
-  input  logic [FIELDS-1:0]                  read_select,   // one-hot {bank, state, coefficient}
-  input  logic                               read_one,
-  output logic [COEF_W-1:0]                  read_coefficient,
+  input  logic [LANES-1:0][FIELDS-1:0]       read_select,   // one-hot {bank, state, coefficient}
+  input  logic [LANES-1:0]                   read_one,
+  output logic [LANES-1:0][COEF_W-1:0]       read_coefficient,
+  input  logic [LANES-1:0][FIELDS-1:0]       init_select,
+  output logic [LANES-1:0][COEF_W-1:0]       init_state,
   input  logic [FIELDS-1:0]                  state_write,
-  input  logic [LANES-1:0][COEF_W-1:0]       lane_result,
+  input  logic [3:0][COEF_W-1:0]             write_data,
   output logic [HEIGHT_W-1:0]                first_start_height,  // slot A of the shadow pair
   output logic [HEIGHT_W-1:0]                first_end_height,
   output logic [1:0][HEIGHT_W-1:0]           start_height,
   output logic [1:0][HEIGHT_W-1:0]           end_height,
   output logic [1:0][EXT_W-1:0]              active_value
 );
-
-  localparam int LANE_COEFS = 4 / LANES;
 
   // SHADOW PAIR
   logic [1:0][HEIGHT_W-1:0] shadow_start_height;
@@ -86,7 +86,7 @@ module jsa_tile_state
 
   // STATE WORDS
   // Three banks rotate over the slot steps: one is written, one is read and one holds the other
-  // slot's states. Each 31-bit field has its own gate, written when its lane's result lands.
+  // slot's states. Each 31-bit field has its own gate, written when a lane's result lands.
   logic [COEF_W-1:0] state_word [STATE_BANKS][4][4];
 
   for (genvar bank = 0; bank < STATE_BANKS; bank++) begin : g_bank
@@ -105,7 +105,7 @@ module jsa_tile_state
         );
 
         always_ff @(posedge field_clk) begin
-          state_q <= lane_result[coef / LANE_COEFS];
+          state_q <= write_data[coef];
         end
 
         assign state_word[bank][state][coef] = state_q;
@@ -113,13 +113,17 @@ module jsa_tile_state
     end
   end
 
-  // READ PORT
+  // READ PORTS
   always_comb begin
-    read_coefficient = {{(COEF_W-1){1'b0}}, read_one};
-    for (int bank = 0; bank < STATE_BANKS; bank++) begin
-      for (int state = 0; state < 4; state++) begin
-        for (int coef = 0; coef < 4; coef++) begin
-          read_coefficient |= {COEF_W{read_select[(bank * 4 + state) * 4 + coef]}} & state_word[bank][state][coef];
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_coefficient[lane] = {{(COEF_W-1){1'b0}}, read_one[lane]};
+      init_state[lane] = '0;
+      for (int bank = 0; bank < STATE_BANKS; bank++) begin
+        for (int state = 0; state < 4; state++) begin
+          for (int coef = 0; coef < 4; coef++) begin
+            read_coefficient[lane] |= {COEF_W{read_select[lane][(bank * 4 + state) * 4 + coef]}} & state_word[bank][state][coef];
+            init_state[lane] |= {COEF_W{init_select[lane][(bank * 4 + state) * 4 + coef]}} & state_word[bank][state][coef];
+          end
         end
       end
     end
