@@ -403,7 +403,7 @@ are acknowledged. Writes to RO registers and fields are ignored.
      - LANES
      - RO
      - L (2)
-     - Multiplier lanes per tile. ID reads 0x4A531002 at L = 2.
+     - Multiplier lanes per tile. ID reads 0x4A531003 at L = 3.
    * - CONTROL
      - [0]
      - ENABLE
