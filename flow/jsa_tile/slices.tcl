@@ -4,19 +4,21 @@
 # placed around them. Their sites go to slice_sites.txt for the check after routing.
 #
 # From west to east: the operand bus pin registers, lane 0 with its accumulator and operands, the
-# state words, lane 1 mirrored, and the result registers at the east edge. A column's west side
-# stands at the given share of the core width, or eight sites east of the column before if that
-# is further east. A column has as many bit places as its words have bits, and a register's place
-# is its bit index modulo that number, so the four coefficients of a 124-bit word share the band
-# of their bit.
+# state words, lane 1 mirrored, lane 2 in the same order as lane 1, and the result registers at
+# the east edge. A column's west side stands at the given share of the core width, or eight sites
+# east of the column before if that is further east. A column has as many bit places as its words
+# have bits, and a register's place is its bit index modulo that number, so the four coefficients
+# of a 124-bit word share the band of their bit.
 #   name               position  places  patterns
 set slice_columns {
   operand_bus          0.010     31      {{^op_data_q\[(\d+)\]}}
-  lane0_accumulator    0.300     68      {{^g_lane\[0\]\.u_lane\.acc_q\[(\d+)\]}}
-  lane0_operands       0.440     31      {{^g_lane\[0\]\.u_lane\.a_q\[(\d+)\]} {^g_lane\[0\]\.u_lane\.b_q\[(\d+)\]}}
-  state_words          0.475     31      {{^u_state\.g_bank\[\d\]\.g_state\[\d\]\.g_coef\[\d\]\.state_q\[(\d+)\]}}
-  lane1_operands       0.605     31      {{^g_lane\[1\]\.u_lane\.a_q\[(\d+)\]} {^g_lane\[1\]\.u_lane\.b_q\[(\d+)\]}}
-  lane1_accumulator    0.730     68      {{^g_lane\[1\]\.u_lane\.acc_q\[(\d+)\]}}
+  lane0_accumulator    0.200     68      {{^g_lane\[0\]\.u_lane\.acc_q\[(\d+)\]}}
+  lane0_operands       0.310     31      {{^g_lane\[0\]\.u_lane\.a_q\[(\d+)\]} {^g_lane\[0\]\.u_lane\.b_q\[(\d+)\]}}
+  state_words          0.345     31      {{^u_state\.g_bank\[\d\]\.g_state\[\d\]\.g_coef\[\d\]\.state_q\[(\d+)\]}}
+  lane1_operands       0.455     31      {{^g_lane\[1\]\.u_lane\.a_q\[(\d+)\]} {^g_lane\[1\]\.u_lane\.b_q\[(\d+)\]}}
+  lane1_accumulator    0.565     68      {{^g_lane\[1\]\.u_lane\.acc_q\[(\d+)\]}}
+  lane2_operands       0.620     31      {{^g_lane\[2\]\.u_lane\.a_q\[(\d+)\]} {^g_lane\[2\]\.u_lane\.b_q\[(\d+)\]}}
+  lane2_accumulator    0.800     68      {{^g_lane\[2\]\.u_lane\.acc_q\[(\d+)\]}}
   results              0.965     31      {{^u_ctrl\.res_data\[(\d+)\]}}
 }
 
