@@ -5,7 +5,9 @@ Design review
 The plan was reviewed against the requirements before design work. Each
 finding below was shown on a concrete case, and ``specification.rst`` carries
 the fix. R13 and R14 came from a second review of the plan after the first
-fixes. The last column names the test or run that covers the finding. Bench
+fixes. R15 to R19 came from a review of the three-lane job sequence
+(specification, sections Multiply-accumulate pipeline and Lanes and job
+sequence), given only the requirements and those sections. The last column names the test or run that covers the finding. Bench
 runs are runs of the top-level testbench ``jsa_tb``, selected by ``test=``,
 and tile bench runs are those of ``jsa_tile_tb``. The fold proof is in
 ``formal/fold``, the floorplan check is ``scripts/check_floorplan.tcl``, the
@@ -168,3 +170,60 @@ has not been run yet.
        m_axis_tvalid or reg_ack changes other than at a rising edge of its
        own clock, and a copy with tready gated by the raw reset fails
        test=resets.
+   * - R15
+     - Slot B's final products read the indicator before it lands. A slot B
+       column with h = 0 and e = 2^28 merges six terms into S(0,1) in step
+       27, cut 3 + 3 at coefficient 1, and lane 0's last product issues at
+       the end of the slot step. Read as written, slot B's products issue
+       from cycle 8 of the final phase and coefficient 1 is written 10
+       cycles after cycle 43, in cycle 9.
+     - serious as written, none in the RTL
+     - The RTL reads a state one cycle after its product issues, so
+       coefficients 1 and 2 are read in cycles 10 and 11, one and two
+       cycles after they become readable. The section now defines when a
+       product reads its operand and when a residue can be read, and states
+       the order of slot B's final products.
+     - Tile bench cases with step 27 merged and cut in slot B, and the
+       control's assertion that a continued job reads a written field.
+   * - R16
+     - Words that must be 0 or 1 are never written. With h = 2 and
+       e = 40, step 3 leaves S'(1,0) empty in a word that step 1 wrote, and
+       a stale word gives 1,201,025,146 for 2,094,313,703. With h = 2^27
+       and e = 5, step 27 leaves S'(0,1) empty and the indicator must be 0.
+       A reset in mid-pair leaves the tile sum and the state words behind.
+     - serious as written, none in the RTL
+     - The sections did not describe it. Each slot keeps a mask of the
+       destinations that took a term in its last step and reads 0 outside
+       it, step 0 reads S(0,0) = 1 and the rest as 0, and reset and OP_READ
+       clear the tile sum. The section now says so.
+     - Tile bench cases with empty destinations and a core reset in
+       mid-pair.
+   * - R17
+     - Two latencies in one document. The cut analysis counts a residue as
+       readable 10 cycles after its last product, the pair length counts a
+       drain of 9 cycles, and lane 0's last final product issues in cycle
+       15, so the sum might be read one cycle early.
+     - minor
+     - One definition: readable from t + 10, written at the end of t + 9.
+       The drain's nine cycles end at cycle 24 of the final phase, and the
+       tile takes OP_READ no earlier than cycle 25, which the tile control
+       asserts.
+     - The tile control's assertion that OP_READ comes only once the
+       pair's products are in the tile sum, in every bench run.
+   * - R18
+     - The fold-count argument bounds a single number, while the pipeline
+       folds a carry-save pair six times and needs a seventh small fold
+       after the carry-propagate add.
+     - minor
+     - The section now says that the carry-save rows stay near 2^33 after
+       six folds and that the last fold in stage 8 brings the sum below 2p.
+     - Fold proof in formal/fold, for every 68-bit input.
+   * - R19
+     - A column value taken "as received" could be a non-canonical 32-bit
+       word, and 0xFFFFFFFF times (p-1) overflows the 62-bit product.
+     - minor
+     - The stream in refuses a packet with any non-canonical coefficient
+       (section Top operation), so the tiles only see canonical values. In
+       step 27 the destination order also depends on e_28, which the
+       section now says.
+     - Bench test=registers (non-canonical packet discarded).

@@ -290,7 +290,11 @@ each fold is
 After six folds the sum is at most 2,214,592,507, below 2p = 4,261,412,866,
 so one conditional subtraction of p reaches the canonical residue. After five
 folds the bound is 10,737,417,727, above 2p, which one subtraction cannot
-correct. The weight generator uses the same fold.
+correct. The hardware folds the sum in carry-save form, where the two rows
+together stay near 2^33 after six folds, so the last small fold after the
+carry-propagate add (stage 8) brings the sum below 2p ahead of the
+subtraction. The fold proof covers the hardware for every 68-bit input. The
+weight generator uses the same fold.
 
 
 Lanes and job sequence
@@ -342,8 +346,9 @@ other at positions p and form one job per output coefficient. A job
 accumulates its 4n products (n from the table in the walk section) and writes
 one residue into the destination's state word. The order depends only on the
 two height bits of the step, and the mapping of units to lanes and cycles does
-not depend on it at all. A group has at most five terms, and six in step 27
-when the final combine merges S(0,0) into S(0,1).
+not depend on it at all. In step 27 the order also depends on e_28, because
+the final combine merges S(0,0) into S(0,1). A group has at most five terms,
+and six in step 27 after the merge.
 
 **Cut jobs.** At L = 3 a lane run can end inside a destination's group, at the
 boundaries between p2 and p3 of coefficient 1 and between p5 and p6 of
@@ -369,6 +374,15 @@ output coefficient never land in the same cycle, so each coefficient of the
 state words has one write port. Assertions in the tile control check both
 orderings in every simulation.
 
+**Timing of a job.** A product that issues in cycle t reads its state
+operand in cycle t + 1, and a residue whose last product issues in cycle t
+can be read from cycle t + 10 (the last of the nine stages writes it at the
+end of cycle t + 9). A slot keeps a four-bit mask of the destinations that
+took a term in its last step, and a read of a state outside the mask gives 0.
+Step 0 reads S(0,0) = 1 and the other states as 0, so no state word needs
+clearing between pairs, and the tile sum is cleared by OP_READ and by the
+tile's reset.
+
 **Final products.** The column products follow step 27 at once and
 accumulate onto the tile sum. For each output coefficient, slot A's four
 products and then slot B's four form one job that starts from the tile sum.
@@ -376,9 +390,11 @@ At L = 1 and 2 each lane runs its coefficients in order. At L = 3 lanes 1 and
 2 run coefficients 1 and 2 in cycles 4 to 11 of this phase, and lane 0 runs
 coefficient 3 of slot A in cycles 0 to 3, coefficient 0 in cycles 4 to 11 and
 coefficient 3 of slot B in cycles 12 to 15, from the tile sum that its first
-half wrote. Slot B's indicator can land as late as cycle 9 of the phase, when
-a cut job of step 27 ends at the last cycle of its run, and the first slot B
-product reads it in cycle 9. The final combine costs no cycle. In step 27 the
+half wrote. A cut job of step 27 whose last product issues in the last cycle
+of its run makes coefficient 1 or 2 of slot B's indicator readable from cycle
+9 of the phase. Slot B's products issue in cycles 8 to 11 with the indicator's
+coefficients in the order 0, 1, 2, 3, so coefficients 1 and 2 are read in
+cycles 10 and 11. Coefficients 0 and 3 are readable before the phase starts. The final combine costs no cycle. In step 27 the
 terms bound for S(0,0) go to S(0,1) when e_28 = 1, and the column product
 reads 0 as the indicator when h_28 = 1.
 
@@ -884,23 +900,51 @@ latency, so insertion delay and skew are bounded in both modes at SS and FF.
 
    * - Quantity
      - Limit
-     - Plan
    * - Insertion delay, tile clock pin to tile flop
      - 350 ps
-     - about 200 ps
    * - Insertion delay, clk port to any flop
      - 595 ps
-     - about 450 ps (250 ps port to tile pins, then 200 ps)
    * - Skew inside a tile
      - 80 ps
-     - 50 ps
    * - Skew across the block
      - 100 ps
-     - 50 ps inside a tile plus 50 ps between tile pins and strip registers
 
-The strip registers are balanced to the tiles' flops, so they are clocked at
-about the same 450 ps insertion delay as the tile flops. Our latency and skew
-script measures every figure in the table.
+We split the latency as below, as late arrivals at SS with the OCV derate,
+the figures that flat timing reads. The tile outline at L = 3 lengthens every
+trunk segment by about a fifth against L = 2, where the trunk alone took 335
+to 362 ps and the block's flops came within 22 ps of the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Part
+     - Budget
+     - How it is built
+   * - clk port to the tile clock pins
+     - 320 ps
+     - Six SLVT BUFx24 trunk stages (root, riser, middle, arm, column,
+       tap) on M6 and M7 at twice the width and spacing
+   * - Tile clock pin to the tile's flops
+     - 215 ps
+     - The tile's own tree, 177 to 209 ps in the routed three-lane tile
+   * - clk port to the tile's flops
+     - 535 ps
+     -
+   * - clk port to the strip and channel registers
+     - the tiles' mean, within 40 ps
+     - Register trees of SLVT buffers, rooted beside each tap and driven
+       from the column stage, then delay stages until each group's mean
+       meets the latest group's
+   * - Left to the 595 ps limit
+     - 60 ps
+     - Spread within the groups, and flat timing against the flow's
+       estimate
+
+The block's skew is then the tile's own spread (about 35 ps), the spread of
+the tile pins (about 30 ps) and the registers' spread around the tiles' mean.
+Our latency and skew script measures every limit in the first table, on the
+routed layouts, in func and shift at SS and FF.
 
 
 Throughput and size
