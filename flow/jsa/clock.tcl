@@ -28,9 +28,11 @@ foreach inst [$block getInsts] {
 # CLOCK TRUNK
 # The trunk runs from the clk pin up the middle vertical channel to the middle horizontal channel,
 # along it to every vertical channel, and up and down each of these to a tap between tile rows 0
-# and 1 and one between rows 2 and 3. Each tap drives the clock pins of its nearest tiles and the
-# root of one register tree, which the tree builder builds. No trunk buffer drives more than about
-# 270 um of wire. The trunk's cells are placed by hand and kept from later steps.
+# and 1 and one between rows 2 and 3. Each tap drives the clock pins of its nearest tiles. Beside
+# it stands the root of one register tree, which the tree builder builds, driven from the column
+# one stage earlier, because the register trees are deeper than the tiles' pin nets. No trunk
+# buffer drives more than about 300 um of wire. The trunk's cells are placed by hand and kept
+# from later steps.
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
@@ -74,7 +76,7 @@ foreach x $channels arm [list 0 0 1 2 2] {
   set column [trunk_buffer clk_trunk_column_[expr {$index / 2}] [expr {$x + 1.0}] $middle_y [lindex $arms $arm]]
   foreach y $tap_rows {
     set tap [trunk_buffer clk_trunk_tap_[llength $taps] $x $y $column]
-    set registers [trunk_buffer clk_trunk_registers_[llength $taps] $x [expr {$y + 1.0}] $tap]
+    set registers [trunk_buffer clk_trunk_registers_[llength $taps] $x [expr {$y + 1.0}] $column]
     lappend taps [list $x $y $tap $registers]
   }
 }

@@ -50,17 +50,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # CLOCK TREE
-# Clock wires are estimated as M7, on which the trunk routes between the tiles.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set trunk_buffer BUFx24_ASAP7_75t_L
+# Clock wires are estimated as M7, on which the trunk routes between the tiles. The trunk and the
+# register trees take SLVT buffers: the registers' trees set the latest group, to which the tiles
+# are delayed, and SLVT cut the trunk's six stages by 33 ps in the larger top.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M7
 set clock_skew_limit 60
 # The balance reads each register group's late arrival, with the OCV derate, so the tiles' offset
-# is their flops' late arrival after the clock pin at SS in flat timing (165.6 to 205.4 ps on the
-# layout of commit 6bd306c), not the tile sign-off's mean of early and late (164.5 ps). At 170 the
-# westmost tiles took a delay stage that they did not need and reached 596 ps from the clk port.
-set tile_insertion 185                  ;# ps
+# is their flops' late arrival after the clock pin at SS. In flat timing of the two-lane layout
+# (commit 6bd306c) that was 165.6 to 205.4 ps, and 185 served. The three-lane tile's own routed
+# timing reads 177.2 to 209.4 ps, a mean 9 ps above the two-lane tile's.
+set tile_insertion 194                  ;# ps
 set delay_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set max_delay_stages 6
 set hold_margin 10
