@@ -29,6 +29,10 @@ module jsa_fold_check
     return x;
   endfunction
 
+  function automatic logic [W-1:0] power(input int bits);
+    return W'(1) << bits;
+  endfunction
+
   // Carry that a 3:2 compression of rows of the given width drops above its top bit
   function automatic logic [W-1:0] dropped(input logic a, input logic b, input logic c, input int width);
     return W'((a & b) | (a & c) | (b & c)) << width;
@@ -36,103 +40,28 @@ module jsa_fold_check
 
   // Row holding H << 24 and the complement of H in the low bits
   function automatic logic [W-1:0] mixed(input logic [W-1:0] high, input int bits);
-    return (high << 24) + ((W'(1) << bits) - 1) - high;
+    return (high << 24) + power(bits) - 1 - high;
   endfunction
 
-  // FACTS OF THE FOLDS
-  // Each fact is small enough for the solver on its own: one 3:2 compression, the wiring of one
-  // row, one register stage or the last stage. A whole fold against plain arithmetic is not, so
-  // jsa_fold_compose.smt2 states the same facts as integer constraints, in the same order, and
-  // proves from them that out_value = in_value mod p. No sum here comes near 2^72.
-  //
-  // GROUP picks the facts of one task: 0 for the register stages, n for fold n. Each fold is
-  // checked with its input rows cut free (see the .sby file), because the solver stalls on the
-  // logic in front of it. A fact that holds for free inputs holds for the driven ones.
-  logic [40:0] holds_first;
-
-  always_comb begin
-    // fold 1
-    holds_first[0] = wide(u_fold.low_1) == (W'(58) << 31) + W'(value[30:0]);
-    holds_first[1] = wide(u_fold.high_1) == (W'(value[67:31]) << 24) + W'(24'hFB_F878);
-    holds_first[2] = wide(u_fold.complement_1) == (W'(1) << 37) - 1 - W'(value[67:31]);
-    holds_first[3] = wide(u_fold.sum_1) + wide(u_fold.carry_1) + dropped(u_fold.low_1[61], u_fold.high_1[61], u_fold.complement_1[61], 62)
-      == wide(u_fold.low_1) + wide(u_fold.high_1) + wide(u_fold.complement_1);
-
-    // fold 2
-    holds_first[4] = wide(u_fold.low_sum_2) == W'(u_fold.sum_1[30:0]);
-    holds_first[5] = wide(u_fold.low_carry_2) == W'(u_fold.carry_1[30:0]);
-    holds_first[6] = wide(u_fold.high_sum_2) == W'(u_fold.sum_1[61:31]) << 24;
-    holds_first[7] = wide(u_fold.high_carry_2) == W'(u_fold.carry_1[61:31]) << 24;
-    holds_first[8] = wide(u_fold.complement_sum_2) == (W'(1) << 31) - 1 - W'(u_fold.sum_1[61:31]);
-    holds_first[9] = wide(u_fold.complement_carry_2) == (W'(1) << 31) - 1 - W'(u_fold.carry_1[61:31]);
-    holds_first[10] = wide(u_fold.sum_2a) + wide(u_fold.carry_2a) + dropped(u_fold.low_sum_2[54], u_fold.low_carry_2[54], u_fold.high_sum_2[54], 55)
-      == wide(u_fold.low_sum_2) + wide(u_fold.low_carry_2) + wide(u_fold.high_sum_2);
-    holds_first[11] = wide(u_fold.sum_2b) + wide(u_fold.carry_2b) + dropped(u_fold.high_carry_2[54], u_fold.complement_sum_2[54], u_fold.complement_carry_2[54], 55)
-      == wide(u_fold.high_carry_2) + wide(u_fold.complement_sum_2) + wide(u_fold.complement_carry_2);
-    holds_first[12] = wide(u_fold.sum_2c) + wide(u_fold.carry_2c) + dropped(u_fold.sum_2a[54], u_fold.carry_2a[54], u_fold.sum_2b[54], 55)
-      == wide(u_fold.sum_2a) + wide(u_fold.carry_2a) + wide(u_fold.sum_2b);
-    holds_first[13] = wide(u_fold.sum_2) + wide(u_fold.carry_2) + dropped(u_fold.sum_2c[54], u_fold.carry_2c[54], u_fold.carry_2b[54], 55)
-      == wide(u_fold.sum_2c) + wide(u_fold.carry_2c) + wide(u_fold.carry_2b);
-
-    // fold 3
-    holds_first[14] = wide(u_fold.low_sum_3) == W'(u_fold.sum_2[30:0]);
-    holds_first[15] = wide(u_fold.low_carry_3) == W'(u_fold.carry_2[30:0]);
-    holds_first[16] = wide(u_fold.mixed_sum_3) == mixed(W'(u_fold.sum_2[54:31]), 24);
-    holds_first[17] = wide(u_fold.mixed_carry_3) == mixed(W'(u_fold.carry_2[54:31]), 24);
-    holds_first[18] = wide(u_fold.sum_3a) + wide(u_fold.carry_3a) + dropped(u_fold.low_sum_3[47], u_fold.low_carry_3[47], u_fold.mixed_sum_3[47], 48)
-      == wide(u_fold.low_sum_3) + wide(u_fold.low_carry_3) + wide(u_fold.mixed_sum_3);
-    holds_first[19] = wide(u_fold.sum_3) + wide(u_fold.carry_3) + dropped(u_fold.sum_3a[47], u_fold.carry_3a[47], u_fold.mixed_carry_3[47], 48)
-      == wide(u_fold.sum_3a) + wide(u_fold.carry_3a) + wide(u_fold.mixed_carry_3);
-
-    // fold 4
-    holds_first[20] = wide(u_fold.low_sum_4) == W'(u_fold.sum_3_q[30:0]);
-    holds_first[21] = wide(u_fold.low_carry_4) == W'(u_fold.carry_3_q[30:0]);
-    holds_first[22] = wide(u_fold.mixed_sum_4) == mixed(W'(u_fold.sum_3_q[47:31]), 17);
-    holds_first[23] = wide(u_fold.mixed_carry_4) == mixed(W'(u_fold.carry_3_q[47:31]), 17);
-    holds_first[24] = wide(u_fold.sum_4a) + wide(u_fold.carry_4a) + dropped(u_fold.low_sum_4[40], u_fold.low_carry_4[40], u_fold.mixed_sum_4[40], 41)
-      == wide(u_fold.low_sum_4) + wide(u_fold.low_carry_4) + wide(u_fold.mixed_sum_4);
-    holds_first[25] = wide(u_fold.sum_4) + wide(u_fold.carry_4) + dropped(u_fold.sum_4a[40], u_fold.carry_4a[40], u_fold.mixed_carry_4[40], 41)
-      == wide(u_fold.sum_4a) + wide(u_fold.carry_4a) + wide(u_fold.mixed_carry_4);
-
-    // fold 5
-    holds_first[26] = wide(u_fold.low_sum_5) == W'(u_fold.sum_4[30:0]);
-    holds_first[27] = wide(u_fold.low_carry_5) == W'(u_fold.carry_4[30:0]);
-    holds_first[28] = wide(u_fold.mixed_sum_5) == mixed(W'(u_fold.sum_4[40:31]), 10);
-    holds_first[29] = wide(u_fold.mixed_carry_5) == mixed(W'(u_fold.carry_4[40:31]), 10);
-    holds_first[30] = wide(u_fold.sum_5a) + wide(u_fold.carry_5a) + dropped(u_fold.low_sum_5[33], u_fold.low_carry_5[33], u_fold.mixed_sum_5[33], 34)
-      == wide(u_fold.low_sum_5) + wide(u_fold.low_carry_5) + wide(u_fold.mixed_sum_5);
-    holds_first[31] = wide(u_fold.sum_5) + wide(u_fold.carry_5) + dropped(u_fold.sum_5a[33], u_fold.carry_5a[33], u_fold.mixed_carry_5[33], 34)
-      == wide(u_fold.sum_5a) + wide(u_fold.carry_5a) + wide(u_fold.mixed_carry_5);
-
-    // fold 6
-    holds_first[32] = wide(u_fold.low_sum_6) == W'(u_fold.sum_5[30:0]);
-    holds_first[33] = wide(u_fold.low_carry_6) == W'(u_fold.carry_5[30:0]);
-    holds_first[34] = wide(u_fold.mixed_sum_6) == mixed(W'(u_fold.sum_5[33:31]), 3);
-    holds_first[35] = wide(u_fold.mixed_carry_6) == mixed(W'(u_fold.carry_5[33:31]), 3);
-    holds_first[36] = wide(u_fold.sum_6a) + wide(u_fold.carry_6a) + dropped(u_fold.low_sum_6[32], u_fold.low_carry_6[32], u_fold.mixed_sum_6[32], 33)
-      == wide(u_fold.low_sum_6) + wide(u_fold.low_carry_6) + wide(u_fold.mixed_sum_6);
-    holds_first[37] = wide(u_fold.sum_6) + wide(u_fold.carry_6) + dropped(u_fold.sum_6a[32], u_fold.carry_6a[32], u_fold.mixed_carry_6[32], 33)
-      == wide(u_fold.sum_6a) + wide(u_fold.carry_6a) + wide(u_fold.mixed_carry_6);
-
-    // widths that the composition takes for granted
-    holds_first[38] = u_fold.W1 == 62 && u_fold.W2 == 55 && u_fold.W3 == 48;
-    holds_first[39] = u_fold.W4 == 41 && u_fold.W5 == 34 && u_fold.W6 == 33;
-    holds_first[40] = FOLD_CYCLES == 4;
-  end
-
-  // FACTS ACROSS A CLOCK EDGE
-  // The step before is recorded here and compared after the edge.
-  logic [2:0]        age = 3'd0;
-  logic [47:0]       sum_3_before;
-  logic [47:0]       carry_3_before;
-  logic [32:0]       sum_6_before;
-  logic [32:0]       carry_6_before;
-  logic [W-1:0]      total_before;
-  logic [W-1:0]      residue_before;
-  logic [W-1:0]      total;
-  logic [W-1:0]      folded;
+  // STEP AND HISTORY
+  // Every register holds any value in the first step, so a fact checked there holds in every
+  // state. Facts across a clock edge compare the step after with values recorded before it.
+  logic [2:0]             age = 3'd0;
+  logic                   first;
+  logic                   second;
+  logic [47:0]            sum_3_before;
+  logic [47:0]            carry_3_before;
+  logic [32:0]            sum_6_before;
+  logic [32:0]            carry_6_before;
+  logic [W-1:0]           total_before;
+  logic [W-1:0]           residue_before;
+  logic [W-1:0]           total;
+  logic [W-1:0]           folded;
   logic [FOLD_CYCLES-1:0] valid_before = '0;
   logic [FOLD_CYCLES-1:0] valid_known = '0;
+
+  assign first = age == 3'd0;
+  assign second = age == 3'd1;
 
   // last stage as plain arithmetic
   assign total = W'(u_fold.total_q);
@@ -152,55 +81,110 @@ module jsa_fold_check
     valid_known <= {valid_known[FOLD_CYCLES-2:0], 1'b1};
   end
 
-  logic [4:0] holds_edge;
-
+  // FACTS
+  // Each fact is small enough for the solver on its own: one 3:2 compression, the wiring of one
+  // row, the widths of a fold's rows or one register stage. A whole fold against plain arithmetic
+  // is not, so jsa_fold_compose.smt2 states every fact again as an integer constraint under the
+  // label used here, and proves from them that out_value = in_value mod p. prove.sh fails unless
+  // the labels proved here and those used there agree one for one and in order.
+  //
+  // GROUP picks the facts of one task: 0 for the register stages, n for fold n and 7 for the
+  // valid delay. Each fold is checked with its input rows cut free (see the .sby file), because
+  // the solver stalls on the logic in front of it. A fact that holds for free inputs holds for the
+  // driven ones. No sum here comes near 2^72.
   always_comb begin
-    holds_edge[0] = u_fold.sum_3_q == sum_3_before && u_fold.carry_3_q == carry_3_before;
-    holds_edge[1] = u_fold.sum_6_q == sum_6_before && u_fold.carry_6_q == carry_6_before;
-    holds_edge[2] = total == total_before % (W'(1) << 33);
-    holds_edge[3] = W'(out_value) == residue_before;
-    holds_edge[4] = !valid_known[FOLD_CYCLES-1] || out_valid == valid_before[FOLD_CYCLES-1];
-  end
+    if (first && GROUP == 1) begin
+      input_width: assert (wide(value) < power(68));
+      fold_1_low: assert (wide(u_fold.low_1) == (W'(58) << 31) + W'(value[30:0]));
+      fold_1_high: assert (wide(u_fold.high_1) == (W'(value[67:31]) << 24) + W'(24'hFB_F878));
+      fold_1_complement: assert (wide(u_fold.complement_1) == power(37) - 1 - W'(value[67:31]));
+      fold_1_range: assert (wide(u_fold.sum_1) < power(62) && wide(u_fold.carry_1) < power(62));
+      fold_1_compress: assert (wide(u_fold.sum_1) + wide(u_fold.carry_1) + dropped(u_fold.low_1[61], u_fold.high_1[61], u_fold.complement_1[61], 62)
+        == wide(u_fold.low_1) + wide(u_fold.high_1) + wide(u_fold.complement_1));
+    end
 
-  // CHECKS
-  // Every register holds any value in the first step, so checking each fact once covers all states.
-  function automatic int group_of(input int fact);
-    if (fact <= 3) begin
-      return 1;
+    if (first && GROUP == 2) begin
+      fold_2_low_sum: assert (wide(u_fold.low_sum_2) == W'(u_fold.sum_1[30:0]));
+      fold_2_low_carry: assert (wide(u_fold.low_carry_2) == W'(u_fold.carry_1[30:0]));
+      fold_2_high_sum: assert (wide(u_fold.high_sum_2) == W'(u_fold.sum_1[61:31]) << 24);
+      fold_2_high_carry: assert (wide(u_fold.high_carry_2) == W'(u_fold.carry_1[61:31]) << 24);
+      fold_2_complement_sum: assert (wide(u_fold.complement_sum_2) == power(31) - 1 - W'(u_fold.sum_1[61:31]));
+      fold_2_complement_carry: assert (wide(u_fold.complement_carry_2) == power(31) - 1 - W'(u_fold.carry_1[61:31]));
+      fold_2_range: assert (wide(u_fold.sum_2a) < power(55) && wide(u_fold.carry_2a) < power(55)
+        && wide(u_fold.sum_2b) < power(55) && wide(u_fold.carry_2b) < power(55)
+        && wide(u_fold.sum_2c) < power(55) && wide(u_fold.carry_2c) < power(55)
+        && wide(u_fold.sum_2) < power(55) && wide(u_fold.carry_2) < power(55));
+      fold_2_compress_a: assert (wide(u_fold.sum_2a) + wide(u_fold.carry_2a) + dropped(u_fold.low_sum_2[54], u_fold.low_carry_2[54], u_fold.high_sum_2[54], 55)
+        == wide(u_fold.low_sum_2) + wide(u_fold.low_carry_2) + wide(u_fold.high_sum_2));
+      fold_2_compress_b: assert (wide(u_fold.sum_2b) + wide(u_fold.carry_2b) + dropped(u_fold.high_carry_2[54], u_fold.complement_sum_2[54], u_fold.complement_carry_2[54], 55)
+        == wide(u_fold.high_carry_2) + wide(u_fold.complement_sum_2) + wide(u_fold.complement_carry_2));
+      fold_2_compress_c: assert (wide(u_fold.sum_2c) + wide(u_fold.carry_2c) + dropped(u_fold.sum_2a[54], u_fold.carry_2a[54], u_fold.sum_2b[54], 55)
+        == wide(u_fold.sum_2a) + wide(u_fold.carry_2a) + wide(u_fold.sum_2b));
+      fold_2_compress: assert (wide(u_fold.sum_2) + wide(u_fold.carry_2) + dropped(u_fold.sum_2c[54], u_fold.carry_2c[54], u_fold.carry_2b[54], 55)
+        == wide(u_fold.sum_2c) + wide(u_fold.carry_2c) + wide(u_fold.carry_2b));
     end
-    if (fact <= 13) begin
-      return 2;
-    end
-    if (fact <= 19) begin
-      return 3;
-    end
-    if (fact <= 25) begin
-      return 4;
-    end
-    if (fact <= 31) begin
-      return 5;
-    end
-    if (fact <= 37) begin
-      return 6;
-    end
-    return 0;
-  endfunction
 
-  always_comb begin
-    if (age == 3'd0) begin
-      for (int k = 0; k < 41; k++) begin
-        if (group_of(k) == GROUP) begin
-          assert (holds_first[k]);
-        end
-      end
+    if (first && GROUP == 3) begin
+      fold_3_low_sum: assert (wide(u_fold.low_sum_3) == W'(u_fold.sum_2[30:0]));
+      fold_3_low_carry: assert (wide(u_fold.low_carry_3) == W'(u_fold.carry_2[30:0]));
+      fold_3_mixed_sum: assert (wide(u_fold.mixed_sum_3) == mixed(W'(u_fold.sum_2[54:31]), 24));
+      fold_3_mixed_carry: assert (wide(u_fold.mixed_carry_3) == mixed(W'(u_fold.carry_2[54:31]), 24));
+      fold_3_range: assert (wide(u_fold.sum_3a) < power(48) && wide(u_fold.carry_3a) < power(48)
+        && wide(u_fold.sum_3) < power(48) && wide(u_fold.carry_3) < power(48));
+      fold_3_compress_a: assert (wide(u_fold.sum_3a) + wide(u_fold.carry_3a) + dropped(u_fold.low_sum_3[47], u_fold.low_carry_3[47], u_fold.mixed_sum_3[47], 48)
+        == wide(u_fold.low_sum_3) + wide(u_fold.low_carry_3) + wide(u_fold.mixed_sum_3));
+      fold_3_compress: assert (wide(u_fold.sum_3) + wide(u_fold.carry_3) + dropped(u_fold.sum_3a[47], u_fold.carry_3a[47], u_fold.mixed_carry_3[47], 48)
+        == wide(u_fold.sum_3a) + wide(u_fold.carry_3a) + wide(u_fold.mixed_carry_3));
     end
-    if (age == 3'd1 && GROUP == 0) begin
-      for (int k = 0; k < 4; k++) begin
-        assert (holds_edge[k]);
-      end
+
+    if (first && GROUP == 4) begin
+      fold_4_low_sum: assert (wide(u_fold.low_sum_4) == W'(u_fold.sum_3_q[30:0]));
+      fold_4_low_carry: assert (wide(u_fold.low_carry_4) == W'(u_fold.carry_3_q[30:0]));
+      fold_4_mixed_sum: assert (wide(u_fold.mixed_sum_4) == mixed(W'(u_fold.sum_3_q[47:31]), 17));
+      fold_4_mixed_carry: assert (wide(u_fold.mixed_carry_4) == mixed(W'(u_fold.carry_3_q[47:31]), 17));
+      fold_4_range: assert (wide(u_fold.sum_4a) < power(41) && wide(u_fold.carry_4a) < power(41)
+        && wide(u_fold.sum_4) < power(41) && wide(u_fold.carry_4) < power(41));
+      fold_4_compress_a: assert (wide(u_fold.sum_4a) + wide(u_fold.carry_4a) + dropped(u_fold.low_sum_4[40], u_fold.low_carry_4[40], u_fold.mixed_sum_4[40], 41)
+        == wide(u_fold.low_sum_4) + wide(u_fold.low_carry_4) + wide(u_fold.mixed_sum_4));
+      fold_4_compress: assert (wide(u_fold.sum_4) + wide(u_fold.carry_4) + dropped(u_fold.sum_4a[40], u_fold.carry_4a[40], u_fold.mixed_carry_4[40], 41)
+        == wide(u_fold.sum_4a) + wide(u_fold.carry_4a) + wide(u_fold.mixed_carry_4));
     end
-    if (GROUP == 0) begin
-      assert (holds_edge[4]);
+
+    if (first && GROUP == 5) begin
+      fold_5_low_sum: assert (wide(u_fold.low_sum_5) == W'(u_fold.sum_4[30:0]));
+      fold_5_low_carry: assert (wide(u_fold.low_carry_5) == W'(u_fold.carry_4[30:0]));
+      fold_5_mixed_sum: assert (wide(u_fold.mixed_sum_5) == mixed(W'(u_fold.sum_4[40:31]), 10));
+      fold_5_mixed_carry: assert (wide(u_fold.mixed_carry_5) == mixed(W'(u_fold.carry_4[40:31]), 10));
+      fold_5_range: assert (wide(u_fold.sum_5a) < power(34) && wide(u_fold.carry_5a) < power(34)
+        && wide(u_fold.sum_5) < power(34) && wide(u_fold.carry_5) < power(34));
+      fold_5_compress_a: assert (wide(u_fold.sum_5a) + wide(u_fold.carry_5a) + dropped(u_fold.low_sum_5[33], u_fold.low_carry_5[33], u_fold.mixed_sum_5[33], 34)
+        == wide(u_fold.low_sum_5) + wide(u_fold.low_carry_5) + wide(u_fold.mixed_sum_5));
+      fold_5_compress: assert (wide(u_fold.sum_5) + wide(u_fold.carry_5) + dropped(u_fold.sum_5a[33], u_fold.carry_5a[33], u_fold.mixed_carry_5[33], 34)
+        == wide(u_fold.sum_5a) + wide(u_fold.carry_5a) + wide(u_fold.mixed_carry_5));
+    end
+
+    if (first && GROUP == 6) begin
+      fold_6_low_sum: assert (wide(u_fold.low_sum_6) == W'(u_fold.sum_5[30:0]));
+      fold_6_low_carry: assert (wide(u_fold.low_carry_6) == W'(u_fold.carry_5[30:0]));
+      fold_6_mixed_sum: assert (wide(u_fold.mixed_sum_6) == mixed(W'(u_fold.sum_5[33:31]), 3));
+      fold_6_mixed_carry: assert (wide(u_fold.mixed_carry_6) == mixed(W'(u_fold.carry_5[33:31]), 3));
+      fold_6_range: assert (wide(u_fold.sum_6a) < power(33) && wide(u_fold.carry_6a) < power(33)
+        && wide(u_fold.sum_6) < power(33) && wide(u_fold.carry_6) < power(33));
+      fold_6_compress_a: assert (wide(u_fold.sum_6a) + wide(u_fold.carry_6a) + dropped(u_fold.low_sum_6[32], u_fold.low_carry_6[32], u_fold.mixed_sum_6[32], 33)
+        == wide(u_fold.low_sum_6) + wide(u_fold.low_carry_6) + wide(u_fold.mixed_sum_6));
+      fold_6_compress: assert (wide(u_fold.sum_6) + wide(u_fold.carry_6) + dropped(u_fold.sum_6a[32], u_fold.carry_6a[32], u_fold.mixed_carry_6[32], 33)
+        == wide(u_fold.sum_6a) + wide(u_fold.carry_6a) + wide(u_fold.mixed_carry_6));
+    end
+
+    if (second && GROUP == 0) begin
+      stage_3: assert (u_fold.sum_3_q == sum_3_before && u_fold.carry_3_q == carry_3_before);
+      stage_6: assert (u_fold.sum_6_q == sum_6_before && u_fold.carry_6_q == carry_6_before);
+      stage_add: assert (total == total_before % power(33));
+      stage_last: assert (W'(out_value) == residue_before);
+    end
+
+    if (GROUP == 7) begin
+      valid_delay: assert (!valid_known[FOLD_CYCLES-1] || out_valid == valid_before[FOLD_CYCLES-1]);
     end
   end
 
