@@ -60,19 +60,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
-# The core inputs' hold budget counts from the mean arrival at the top's own registers here, but
-# from the mean over every flop, the tiles' too, in flat timing, where it sat 17.7 ps earlier at FF
-# and left the stream inputs 6.4 ps short. The layout pads their hold by 25 ps more than the
-# sign-off modes ask.
-set core_input_min 0
-if {$mode eq "layout"} {
-  set core_input_min -25
-}
-
 # STREAM IN
 set stream_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$core_outside -max 425 $stream_in
-set_input_delay {*}$core_outside -min $core_input_min $stream_in
+set_input_delay {*}$core_outside -min 0 $stream_in
 set_output_delay {*}$core_outside -max 425 [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
@@ -81,7 +72,7 @@ set stream_out [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$core_outside -max 380 $stream_out
 set_output_delay {*}$core_outside -min 0 $stream_out
 set_input_delay {*}$core_outside -max 380 [get_ports m_axis_tready]
-set_input_delay {*}$core_outside -min $core_input_min [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
 # REGISTER PORT
 set word_address {}
@@ -108,7 +99,7 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core_outside -max 400 [get_ports $core_scan_in]
-set_input_delay {*}$core_outside -min $core_input_min [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 400 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$cfg_outside -max 400 [get_ports {scan_in[19]}]
@@ -116,11 +107,15 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$cfg_outside -max 400 [get_ports {scan_out[19]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[19]}]
 # Only the layout times the scan enable and test mode, which the sign-off modes hold constant. The
-# tester changes them at the shift rate, so the layout asks only that they reach every tile within
-# a core period.
+# tester changes them at the shift rate, so the layout asks only that they reach every flop and
+# tile within a core period of the clock edge at the pin. Counted from the clock's mean arrival,
+# as other inputs are, the bound into the cfg_clk flops lost that arrival (564 ps in the larger
+# top) to the crossing's bound, which ignores clock latency.
 if {$mode eq "layout"} {
-  set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk 0 [get_ports {scan_en test_mode}]
+  # Counted from the pin's edge, hold would ask for the whole clock latency on these nets. They
+  # settle long before the shift clock starts, so they have no hold check.
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # RESETS

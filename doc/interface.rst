@@ -165,6 +165,27 @@ Ports of jsa
 In the func mode scan_en and test_mode are 0. After a reset of both domains,
 s_axis_tready, m_axis_tvalid, m_axis_tlast and reg_ack are known (0 or 1).
 
+The budgets of the clocked ports are those of ``specification.rst`` (section
+Clocks and modes). Each counts from the rising edge of the port's clock at the
+clock pin of one reference register of jsa. We place it by the sign-off
+command's rule for port budgets:
+
+* Only the registers of jsa itself count, all of them flops. The tiles and
+  the SRAMs are macros at this level, so none of their flops count, and
+  clock gates are left out.
+* The arrival at a register is that of the clock edge at its clock pin,
+  through the built clock tree with the SDC's derates, midway between the
+  early and the late arrival.
+* The reference is the register whose arrival is nearest the mean of these
+  arrivals. It is chosen for each clock on its own, in each mode (func and
+  shift) and at each corner (SS, TT and FF), with that corner's extracted
+  parasitics.
+* Setup is timed against the late arrival at the reference and hold against
+  the early one, for inputs and outputs alike.
+
+Flat timing of the whole block (``scripts/flat_timing.tcl``) counts from the
+same register, so the tiles' flops do not move the reference there either.
+
 
 Stream in
 =========

@@ -43,8 +43,10 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/$lib
   }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+set sram_cells {fakeram_256x128 fakeram7_256x32}
+foreach cell $sram_cells {
+  read_liberty $lib_dir/$cell.lib
+}
 
 # NETLISTS
 read_verilog $tile_netlist
@@ -73,14 +75,45 @@ foreach tile $tile_names {
 }
 
 # CONSTRAINTS
+# The SDC counts the port budgets from the top's own register nearest the mean clock arrival, as the
+# top's sign-off does, where the tiles and SRAMs are macros and hold none of its registers. Their
+# clock pins are cut while the SDC picks that register, and joined again once it has.
+proc clock_entry {tile} {
+  set entry {}
+  foreach pin [get_pins -of_objects [get_nets $tile/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical] && [string match $tile/* [get_full_name $pin]]} {
+      lappend entry $pin
+    }
+  }
+  return $entry
+}
+
+set macro_clocks {}
+foreach tile $tile_names {
+  set entry [clock_entry $tile]
+  if {![llength $entry]} { fail "no clock entry found in $tile" }
+  lappend macro_clocks {*}$entry
+}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $sram_cells} { lappend macro_clocks $pin }
+}
+
+# The timer passes no clock edge through an ICG whose SE is held at 1, which in shift mode left
+# 3,456 of the tile's 4,859 flops unclocked and untimed. The gates' SE pins are held at 0 while the
+# SDC picks the reference, and the constant then moves from the scan_en port to the scan flops' own
+# SE pins, so that the clock gates stay free and shift paths are kept.
+if {$mode eq "shift"} {
+  set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  set_case_analysis 0 $gate_enables
+}
+set_disable_timing $macro_clocks
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 source $sdc_file
+unset_disable_timing $macro_clocks
 
-# The timer passes no clock edge through an ICG whose SE is held at 1, which in shift mode left
-# 3,456 of the tile's 4,859 flops unclocked and untimed. The constant is moved from the scan_en
-# port to the scan flops' own SE pins, so that the clock gates stay free and shift paths are kept.
 if {$mode eq "shift"} {
+  unset_case_analysis $gate_enables
   unset_case_analysis [get_ports scan_en]
   set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
   set_case_analysis 1 [get_pins -of_objects $scan_cells -filter "lib_pin_name == SE"]
@@ -135,8 +168,68 @@ foreach value [list $setup $hold] {
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/hold_${mode}_$corner.rpt
 puts [format "flat slack, %s: setup %+.1f ps, hold %+.1f ps" $label $setup $hold]
+
+# PORT REFERENCE
+# Midway between the early and the late arrival of the edge at the clock pin of each register of the
+# top itself, by full name.
+proc top_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $::tile_names || [get_property [$pin instance] ref_name] in $::sram_cells} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} continue
+    dict set arrivals $name [expr {($early + $late) / 2}]
+  }
+  return $arrivals
+}
+
+set port_failures {}
+foreach {clock outside} [list clk $core_outside cfg_clk $cfg_outside] {
+  set at [lsearch -exact $outside -reference_pin]
+  if {$at < 0} { fail "the SDC gave the $clock budgets no reference pin" }
+  set pin [lindex $outside $at+1]
+  set reference [get_full_name $pin]
+  set arrivals [top_arrivals $clock]
+  if {![dict size $arrivals]} { fail "no flop of the top on $clock in $label" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  if {![dict exists $arrivals $reference]} {
+    lappend port_failures "the $clock reference $reference is no flop of the top"
+    continue
+  }
+  puts [format "clock %s, %s: port reference %s at %.1f to %.1f ps, midway %.1f ps, mean of %d top flops %.1f ps" \
+    $clock $label $reference [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+    [dict get $arrivals $reference] [dict size $arrivals] $mean]
+}
+
+# PORT PATHS
+# The worst path to each endpoint from an input, and to each output.
+set channel [open $report_dir/ports_${mode}_$corner.rpt w]
+file delete $report_dir/port_paths_${mode}_$corner.rpt
+foreach {kind ends} [list input [list -from [all_inputs -no_clocks]] output [list -to [all_outputs]]] {
+  set worst {}
+  foreach {side check} {max setup min hold} {
+    set least {}
+    foreach path [find_timing_paths {*}$ends -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      set span "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+      puts $channel [format "%s %s %+.1f %s" $kind $check $slack $span]
+      if {![llength $least] || $slack < [lindex $least 0]} { set least [list $slack $span] }
+    }
+    if {![llength $least]} { fail "no $check path at an $kind in $label" }
+    lappend worst [format "%s %+.1f ps (%s)" $check {*}$least]
+    report_checks {*}$ends -path_delay $side -digits 1 >> $report_dir/port_paths_${mode}_$corner.rpt
+  }
+  puts "flat slack, $label, ${kind}s: [join $worst {, }]"
+}
+close $channel
+
 if {$setup < 0 || $hold < 0} {
   puts "FLAT TIMING FAILED: negative slack in $label, see $report_dir/setup_${mode}_$corner.rpt and hold_${mode}_$corner.rpt"
+  set slack_passed 0
+} elseif {[llength $port_failures]} {
+  puts "FLAT TIMING FAILED: $label: [join $port_failures {, }]"
   set slack_passed 0
 } else {
   puts "FLAT TIMING PASSED: $label"
@@ -183,12 +276,7 @@ if {$late - $early > $skew_limit} { lappend clock_failures "clk skew [format %.1
 # A tile's clock enters at its clk pin. Its arrival there is taken at the first cells inside the
 # tile that the pin drives, because a hierarchical pin carries no arrival of its own.
 foreach tile $tile_names {
-  set entry {}
-  foreach pin [get_pins -of_objects [get_nets $tile/clk]] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical] && [string match $tile/* [get_full_name $pin]]} {
-      lappend entry [get_property $pin arrival_max_rise]
-    }
-  }
+  set entry [lmap pin [clock_entry $tile] { get_property $pin arrival_max_rise }]
   set inside [dict values [dict filter $core key $tile/*]]
   if {![llength $entry] || ![llength $inside]} { fail "no clock entry or no flops found in $tile" "CLOCK TREE" }
   set pin_arrival [tcl::mathfunc::min {*}$entry]
