@@ -615,9 +615,11 @@ module jsa_tile_ctrl
     end
   end
 
+  // A netlist's random start can pulse the tile's reset for one cycle, so the pipeline of the
+  // check is cleared by reset like the job flags it follows.
   always @(posedge clk) begin
-    init_check_q[0] <= job_init & ~init_from_sum;
-    init_check_q[1] <= init_check_q[0];
+    init_check_q[0] <= reset_n ? job_init & ~init_from_sum : '0;
+    init_check_q[1] <= reset_n ? init_check_q[0] : '0;
     for (int field = 0; field < FIELDS; field++) begin
       if (state_write[field]) begin
         field_written[field] <= 1'b1;
