@@ -37,27 +37,23 @@ foreach bterm [$block getBTerms] {
 }
 
 # PORT BUFFERS
-# Timing repair took the buffers off some stream inputs, which then meet logic straight from the
-# pin. Each such input gets a buffer at its pin again.
-set buffer_cell [get_lib_cells */BUFx6f_ASAP7_75t_L]
-set index 0
+# Every input is buffered before placement and its port net is kept as it is. An input that meets
+# logic straight from its pin means that a step took its buffer off, and a buffer put back here
+# would stand wherever the full strip leaves room.
+set bare {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  set bare 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare [$bterm getName]
+      break
+    }
   }
-  if {!$bare} continue
-  lassign [$bterm getFirstPinLocation] found x y
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name port_buffer_$index -net_name port_net_$index]
-  lappend changed [$block findInst [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]]
-  incr index
 }
-puts "eco: $index inputs got a buffer at the pin"
+if {[llength $bare]} {
+  error "[llength $bare] inputs have no port buffer: [lrange $bare 0 7]"
+}
 
 # SRAM CLOCK BUFFERS
 # An SRAM's clock pin loads 25 fF, and hung on a register's leaf net it slowed that net's clock

@@ -115,6 +115,30 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
 }
 
+# SCAN FLOPS
+# The first stage of every synchroniser stays a plain flop. The flops are swapped before the
+# ports are buffered, so that their scan enables hang on the buffer of scan_en, not on its port net.
+set swapped [swap_scan_flops $scan_enable {*u_first}]
+puts "scan: $swapped flops swapped"
+
+# PORT BUFFERS
+# Every input is buffered before the first placement and its port net is kept as it is, because
+# setup repair takes the buffers off stream inputs otherwise. One put back after routing stood
+# 213 um from its pin, the strip being full by then.
+buffer_ports -inputs
+set stream_port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {![llength $loads] || [lsearch -not -glob [lmap inst $loads { [$inst getMaster] getName }] BUF*] >= 0} continue
+  set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+  if {[string match s_axis_* [$bterm getName]]} {
+    lappend stream_port_buffers {*}$loads
+  }
+}
+puts "port buffers: [llength $stream_port_buffers] on the stream inputs"
+
 # REGIONS
 # The registers of the control logic are held to the west strip, those of the reduction tree and
 # stream out to the east strip, and each column's operand retiming and reset registers to the
@@ -123,14 +147,18 @@ foreach inst [$block getInsts] {
 # regions stay free to sit between them. Regions never overlap, and a register joins the first
 # region that claims it. Legalization keeps free cells out of every region, so the place stage
 # lets them join the region in which they stand.
-proc fence {name boxes pattern} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
+proc fence_region {name boxes} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
   foreach box $boxes {
     odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
   }
-  set group [odb::dbGroup_create $region $name]
+  return [odb::dbGroup_create $region $name]
+}
+
+proc fence {name boxes pattern} {
+  set block [ord::get_db_block]
+  set group [fence_region $name $boxes]
   set members 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [dict exists $::fenced $inst]} continue
@@ -246,8 +274,26 @@ for {set column 0} {$column < 4} {incr column} {
     "^u_(operand_bus\\.g_column\\\[$column\\\]|reset_ctrl\\.tile_reset_n\\\[$column\\\])"
 }
 
-fence west_strip [box_less [list $core_margin $core_margin $west_strip $core_top] [concat $hold_boxes [list $launch_box]]] \
-  {^u_(reset_ctrl\.(?!tile_reset_n|east_reset_n)|reg_port\.|reg_core\.|stream_in\.|weight_gen\.|sequencer\.|heights_sram_|values_sram_|weights_sram\.)}
+# The stream inputs' buffers stand at the west edge in the gap between the SRAMs, beside their pins.
+set stream_port_box [list $core_margin [expr {$below + $sram_halo}] \
+  [expr {$core_margin + $port_buffer_width}] [expr {$above - $sram_halo}]]
+set stream_ports [fence_region stream_ports [list $stream_port_box]]
+foreach inst $stream_port_buffers {
+  $stream_ports addInst $inst
+  dict set fenced $inst $stream_ports
+}
+
+# The register port, the core half of the register crossing and the synchronisers of both
+# configuration resets stand in the south margin under the west strip, beside the reg_*, cfg_clk
+# and cfg_rst_n pins and the input of chain 19. Placed with the rest of the strip, they sat at
+# mid-height and chain 19 ran about 300 um.
+set register_port_box [list $core_margin $core_margin $west_strip $south_margin]
+fence register_port [list $register_port_box] \
+  {^u_(reg_port\.|reg_core\.|reset_ctrl\.u_(cfg_reset|core_into_cfg|cfg_into_core)_)}
+
+set holes [concat $hold_boxes [list $launch_box $stream_port_box $register_port_box]]
+fence west_strip [box_less [list $core_margin $core_margin $west_strip $core_top] $holes] \
+  {^u_(reset_ctrl\.(?!tile_reset_n|east_reset_n)|stream_in\.|weight_gen\.|sequencer\.|heights_sram_|values_sram_|weights_sram\.)}
 fence east_strip [list [list [expr {$array_east + $channel / 2.0}] $core_margin [expr {$core_margin + $core_width}] $core_top]] \
   {^u_(reduce\.|stream_out\.|reset_ctrl\.east_reset_n)}
 gather_gates 4
@@ -255,11 +301,6 @@ gather_gates 4
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
-
-# SCAN FLOPS
-# The first stage of every synchroniser stays a plain flop.
-set swapped [swap_scan_flops $scan_enable {*u_first}]
-puts "scan: $swapped flops swapped"
 
 # POWER GRID
 # M1 and M2 rails, joined by M5 straps between the macros as in the tiles, M6 and M7 straps over

@@ -85,7 +85,12 @@ puts "scan chain $cfg_chain: $length flops on cfg_clk"
 close $record
 
 # PORT BUFFERS
+# The floorplan buffers the other inputs and keeps their port nets. The chains' scan inputs have
+# loads only from here on.
 buffer_ports -inputs -outputs
+foreach chain [concat $core_chains $cfg_chain] {
+  set_dont_touch [get_nets -of_objects [get_ports "scan_in\[$chain\]"]]
+}
 global_placement -incremental -density $place_density
 
 # REPAIR

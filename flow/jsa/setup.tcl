@@ -29,6 +29,7 @@ set sram_gap 2.16                       ;# between SRAMs of one column
 set stream_gap 20.0                     ;# stream in between the SRAMs at mid-height
 set hold_width 4.0                      ;# SRAM read hold beside the pins, the pin channel less both halos
 set launch_width 8.0                    ;# operand bus launch register at the strip's east edge
+set port_buffer_width 3.0               ;# stream input buffers at the west edge
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layer_side M4
