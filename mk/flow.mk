@@ -231,9 +231,12 @@ jsa-check: $(TOP_BUILD)/place.def
 jsa-early: $(TOP_BUILD)/place.def $(TILE_LIBS) $(TILE_BUILD)/final.gds
 	signoff run signoff/jsa.toml --early $(TOP_BUILD)/place.def
 
+# The GUI draws the clock trunk's highlight. The small picture is for the README.
 jsa-picture: $(TOP_BUILD)/final.def
-	$(CHECK_ENV) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_BUILD)/final.png PICTURE_RESOLUTION=0.4 \
-	  PICTURE_LEFS="$(TOP_LEFS)" QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) scripts/picture.tcl
+	$(CHECK_ENV) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_LEFS="$(TOP_LEFS)" PICTURE_NETS=Clock \
+	  PICTURE_HIGHLIGHT="clk clk_trunk_*" PICTURE_PNG=$(TOP_BUILD)/final.png PICTURE_RESOLUTION=0.2 \
+	  PICTURE_SMALL_PNG=$(TOP_BUILD)/final_small.png PICTURE_SMALL_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) -gui scripts/picture.tcl
 
 # TOP TARGETS
 jsa-synth: $(TOP_BUILD)/synth.v
