@@ -750,9 +750,9 @@ Tile
 
 The tile outline is computed at run time from the synthesised cell area, plus
 the growth of the flops into scan flops and the tap cells, at 58% utilization
-and twice as tall as wide. At L = 2 the die is 56.81 x 111.78 um (width x
-height), with a core of 54.65 x 109.62 um in 406 rows. The cells fill 57.6% of
-the core at floorplan and 59.0% once placed.
+and twice as tall as wide. At L = 3 the die is 69.822 x 137.70 um (width x
+height, 9,614.5 um2), with a core of 67.66 x 135.54 um. At L = 2 it was
+56.862 x 111.78 um.
 
 Every signal pin is on M4. The operand bus, rst_n, scan_en, test_mode and
 scan_in enter on the west edge, and the clock pin sits at the middle of the
@@ -773,6 +773,8 @@ placement, in columns from west to east:
 * the state words,
 * the operand registers of lane 1,
 * the accumulator of lane 1,
+* the operand registers of lane 2,
+* the accumulator of lane 2,
 * the result register.
 
 The logic is placed around them. After routing a script checks that every
@@ -781,15 +783,15 @@ sliced register is within 1.5 um of its site. Signals route on M2 to M5.
 Top
 ---
 
-The top die is 364.23 x 509.22 um. From west to east it holds the west strip
-(72 um), a channel of 10 um, four tile columns of 56.81 um with three channels
-between them, another channel of 10 um and the east strip (15 um), 72 + 10 +
-227.24 + 30 + 10 + 15 = 364.24 um before rounding to the site grid. From
-south to north it holds a margin of 24 um for the clock, reset and register
-port entry, four tile rows of 111.78 um with three channels and a margin of
-8 um, 24 + 447.12 + 30 + 8 = 509.12 um before rounding to the row grid. The
-tile pitches are rounded down to the site, row and track grids, so the
-channels come to 9.72 um between tile columns and 9.18 um between tile rows.
+At L = 3 the top die is 416.29 x 612.90 um (255,144 um2). From west to east
+it holds the west strip (72 um), a channel of 10 um, four tile columns of
+69.822 um with three channels between them, another channel of 10 um and the
+east strip (15 um), 72 + 10 + 279.29 + 30 + 10 + 15 = 416.29 um. From south
+to north it holds a margin of 24 um for the clock, reset and register port
+entry, four tile rows of 137.70 um with three channels and a margin of 8 um,
+24 + 550.80 + 30 + 8 = 612.80 um before rounding to the row grid. The tile
+pitches are rounded down to the site, row and track grids, so a channel can
+come out a little under 10 um. At L = 2 the die was 364.45 x 509.22 um.
 The west strip is 72 um wide rather than 60 um, because at 60 um the weight
 generator and the stream-in logic were squeezed beside the SRAMs. The
 channels carry only routing, repeaters, clock buffers, the operand-bus
@@ -809,10 +811,16 @@ retiming registers and the reset-tree registers.
        column, two south and two north of the gap. The weight SRAM (south of
        the gap) and the four heights SRAMs (north of it) form the inner
        column. The read-data hold registers sit in fences beside each SRAM's
-       pin edge. The stream in, weight generator, sequencer, register port
-       and the launch register lie east of the macros. The register port
-       and the cfg_clk domain are meant to sit at the south end, next to
-       their pins, but are currently placed at mid-height (open).
+       pin edge. The stream in, weight generator, sequencer and the launch
+       register lie east of the macros. The buffers of the stream inputs
+       stand in a box 3 um wide at the west edge, in the gap between the
+       SRAMs beside their pins. Every input is buffered before the first
+       placement, and its port net is kept from repair.
+   * - Register port
+     - The south margin under the west strip holds the register port, the
+       core half of the register crossing and the synchronisers of the
+       configuration reset, beside the reg\_*, cfg_clk and cfg_rst_n pins
+       and the input of chain 19.
    * - Tile array
      - 4 x 4 tiles, all in R0, with the channels above. Row 0 is at the
        south and column 0 at the west.
@@ -856,8 +864,13 @@ power.
 
 The clk trunk runs north from the port up the middle vertical channel,
 branches along the middle horizontal channel and runs along each vertical
-channel to the tile clock pins and the strips. Clock buffers sit only in
-channels and strips. The cfg_clk tree stays in the west strip.
+channel to two taps, between tile rows 0 and 1 and between rows 2 and 3. Each
+tap drives the clock pins of its nearest tiles. Beside each tap stands the
+root of a register tree, driven from the column stage, which clocks the
+registers nearest it in the strips and channels. Each group of sinks then
+takes delay stages until its flops' mean arrival meets the latest group's.
+Clock buffers sit only in channels and strips. The cfg_clk tree stays in the
+west strip's south margin and the strip.
 
 
 Power grid
