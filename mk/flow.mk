@@ -30,6 +30,7 @@ TILE_RTL ?= rtl/jsa_pkg.sv rtl/jsa_clock_gate.sv rtl/jsa_mult.sv rtl/jsa_fold.sv
 TILE_SDC := constraints/jsa_tile.sdc
 TILE_SETUP := flow/jsa_tile/setup.tcl flow/lib/setup.tcl tools/flow.mk
 TILE_CORNERS := SS TT FF
+MODES := func shift
 
 # TILE SYNTHESIS
 $(TILE_BUILD)/synth.inputs: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/flow.mk FORCE
@@ -98,6 +99,9 @@ $(TILE_BUILD)/views/jsa_tile_%.lib: $(TILE_BUILD)/views.inputs
 
 $(TILE_BUILD)/views/jsa_tile.lef: $(TILE_BUILD)/views/jsa_tile_SS.lib
 
+$(TILE_BUILD)/views/jsa_tile_%.sdc: $(TILE_BUILD)/views.inputs flow/lib/mode_sdc.tcl
+	$(call layout,flow/lib/mode_sdc.tcl,$(TILE_BUILD),$(TILE_BUILD)/sdc_$*.log,LEVEL_SETUP=flow/jsa_tile/setup.tcl SIGNOFF_MODE=$*)
+
 # TILE CHECKS
 jsa_tile-check: $(TILE_BUILD)/place.def
 	$(CHECK_ENV) CHECK_LEVEL=jsa_tile CHECK_DEF=$(TILE_BUILD)/place.def $(CHECK_TOOL) scripts/check_floorplan.tcl
@@ -122,7 +126,8 @@ jsa_tile-clock: $(TILE_BUILD)/clock.odb
 jsa_tile-groute: $(TILE_BUILD)/groute.odb
 jsa_tile-route: $(TILE_BUILD)/final.odb
 jsa_tile-gds: $(TILE_BUILD)/final.gds
-jsa_tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/jsa_tile_$(corner).lib) $(TILE_BUILD)/views/jsa_tile.lef
+jsa_tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/jsa_tile_$(corner).lib) $(TILE_BUILD)/views/jsa_tile.lef \
+  $(foreach mode,$(MODES),$(TILE_BUILD)/views/jsa_tile_$(mode).sdc)
 
 .PHONY: jsa_tile-synth jsa_tile-floorplan jsa_tile-place jsa_tile-clock jsa_tile-groute jsa_tile-route jsa_tile-gds jsa_tile-views
 .PHONY: jsa_tile-check jsa_tile-equiv jsa_tile-early jsa_tile-picture
@@ -216,6 +221,9 @@ $(TOP_BUILD)/views/jsa_%.lib: $(TOP_BUILD)/views.inputs
 
 $(TOP_BUILD)/views/jsa.lef: $(TOP_BUILD)/views/jsa_SS.lib
 
+$(TOP_BUILD)/views/jsa_%.sdc: $(TOP_BUILD)/views.inputs flow/lib/mode_sdc.tcl
+	$(call layout,flow/lib/mode_sdc.tcl,$(TOP_BUILD),$(TOP_BUILD)/sdc_$*.log,TILE_VIEWS=$(TILE_VIEWS) LEVEL_SETUP=flow/jsa/setup.tcl SIGNOFF_MODE=$*)
+
 # TOP BUMPS
 # The IR analysis feeds each rail at bumps on the M9 straps, one every 50 um, which the script
 # reads from the routed DEF into the sign-off configuration.
@@ -248,7 +256,8 @@ jsa-route: $(TOP_BUILD)/routed.odb
 jsa-eco: $(TOP_BUILD)/final.odb
 jsa-gds: $(TOP_BUILD)/final.gds
 jsa-bumps: signoff/jsa.power.toml
-jsa-views: $(foreach corner,$(TILE_CORNERS),$(TOP_BUILD)/views/jsa_$(corner).lib) $(TOP_BUILD)/views/jsa.lef
+jsa-views: $(foreach corner,$(TILE_CORNERS),$(TOP_BUILD)/views/jsa_$(corner).lib) $(TOP_BUILD)/views/jsa.lef \
+  $(foreach mode,$(MODES),$(TOP_BUILD)/views/jsa_$(mode).sdc)
 
 .PHONY: jsa-synth jsa-floorplan jsa-place jsa-clock jsa-groute jsa-route jsa-eco jsa-gds jsa-bumps jsa-views jsa-check jsa-early jsa-picture
 
@@ -260,13 +269,14 @@ flow-ci: jsa_tile-check jsa_tile-equiv jsa_tile-early jsa-check jsa-early
 .PHONY: flow-ci
 
 # HAND-OFF
-# Each level's views in one folder: GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and SDC.
+# Each level's views in one folder: GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and the
+# SDC of each mode with its budgets resolved.
 HANDOFF := build/handoff
 
 handoff: jsa_tile-gds jsa_tile-views jsa-gds jsa-views
 	@mkdir -p $(HANDOFF)/jsa_tile $(HANDOFF)/jsa
-	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_VIEWS)/* $(TILE_SDC) $(HANDOFF)/jsa_tile/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/views/* $(TOP_SDC) $(HANDOFF)/jsa/
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_VIEWS)/* $(HANDOFF)/jsa_tile/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/views/* $(HANDOFF)/jsa/
 	@ls $(HANDOFF)/*
 
 .PHONY: handoff
