@@ -21,7 +21,7 @@ foreach {control visible} {
 } {
   lappend view -display_option [list $control $visible]
 }
-set net_types [expr {[info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : {Signal Clock Reset Tie Scan Analog}}]
+set net_types [expr {[info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : {Signal Clock}}]
 foreach type $net_types {
   lappend view -display_option [list Nets/$type true]
 }
