@@ -193,10 +193,10 @@ def main():
         print(f"{name:14} {len(records):7} {count:7} {words:6} {len(text):8}")
 
     products = model.INDEX_BITS * 8 * 16 + 16
-    worst = 50 * (MODULUS - 1) ** 2
+    worst = 60 * (MODULUS - 1) ** 2 + MODULUS - 1
     print(f"base products per column: {products} ({model.INDEX_BITS} steps x 128 + 16)")
     print(f"base products per 256-column round: {256 * products}")
-    print(f"accumulator bound 50 (p-1)^2 = {worst:#x} ({worst.bit_length()} bits)")
+    print(f"accumulator bound 60 (p-1)^2 + p - 1 = {worst:#x} ({worst.bit_length()} bits)")
     print(f"largest unreduced sum in these cases: {model.peak['accumulator']:#x} "
           f"({model.peak['accumulator'].bit_length()} bits)")
     print(f"after six folds a sum is at most {model.fold_bound():#x} (2p = {2 * MODULUS:#x})")

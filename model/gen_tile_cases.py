@@ -14,6 +14,11 @@ The files are read with $readmemh by tb/jsa_tile_tb.sv. Each line is one
     same two words for slot B. Values are in stream format.
   - 1 word: the tile sum that OP_READ returns after the P pairs, stream
     format.
+
+The generator also walks every column of tile_pairs.hex step by step in the
+destination order and checks that the groups which the three-lane split cuts
+are reached with both parts non-zero, in each pattern of height bits and in
+both slots.
 """
 
 import pathlib
@@ -95,6 +100,17 @@ def pair_records():
     records.append(make_record(0x00120006, None,
                                [(0, top, ALL_MAX), (0x5555555, 0xAAAAAAA, ALL_MAX),
                                 (3, 0xFFFFFFC, ALL_MAX), (top - 1, top, ALL_MAX)], heavy))
+    # Low bits fill all four states, then runs of (h_k, e_k) = (0,0), (0,1), (1,1) and (1,0) cut
+    # groups at both run boundaries. The second pair ends at 2^28 with h_27 = 0, so step 27 puts
+    # six terms into S(0,1).
+    records.append(make_record(0x00120007, random_challenges(rng),
+                               [(0x0000ACE, 0x0FF0B71, random_element(rng)),
+                                (0xFF00ACE, 0x0FF0B71, random_element(rng)),
+                                (0x1234567, top, random_element(rng)),
+                                (0x2ACE0AC, top, random_element(rng))]))
+    records.append(make_record(0x00120008, random_challenges(rng),
+                               [(0, 0, random_element(rng)), (top, 5, random_element(rng)),
+                                (0, top, random_element(rng)), (top, top, random_element(rng))]))
     return records
 
 
@@ -102,6 +118,74 @@ FILES = {
     "tile_workload.hex": workload_records,
     "tile_pairs.hex": pair_records,
 }
+
+
+# SCHEDULE COVERAGE
+# Lane l of three takes units 11 l to 11 l + 10 of a slot step, unit 8c + p being output
+# coefficient c of the term at position p. A run boundary inside a destination's group cuts it.
+LANES = 3
+RUN_UNITS = -(-32 // LANES)
+CUTS = [(unit // 8, unit % 8) for unit in range(RUN_UNITS, 32, RUN_UNITS) if unit % 8]
+DESTINATION_COUNTS = {(0, 0): (5, 1, 1, 1), (0, 1): (2, 4, 0, 2), (1, 0): (2, 0, 4, 2), (1, 1): (1, 1, 1, 5)}
+
+
+def step_terms(hk, ek, merge):
+    """Terms (destination, source state, weight index) of one step in issue order."""
+    terms = []
+    for term in range(8):
+        carry, below, row = term >> 2, (term >> 1) & 1, term & 1
+        index = row ^ hk ^ carry
+        next_carry = (row & hk) | (row & carry) | (hk & carry)
+        next_below = int(index < ek or (index == ek and below == 1))
+        destination = 2 * next_carry + next_below
+        if merge and destination == 0:
+            destination = 1
+        terms.append((destination, term, 2 * carry + below, 2 * row + index))
+    counts = tuple(sum(1 for t in terms if t[0] == s) for s in range(4))
+    if not merge and counts != DESTINATION_COUNTS[(hk, ek)]:
+        raise AssertionError(f"step ({hk},{ek}) gives destination counts {counts}")
+    return [(destination, source, weight) for destination, _, source, weight in sorted(terms)]
+
+
+def cut_groups(h, e, bit_weights):
+    """Labels of the cut groups whose two parts are both non-zero in the cut coefficient."""
+    states = [model.ONE, model.ZERO, model.ZERO, model.ZERO]
+    found = set()
+    for k in range(model.INDEX_BITS):
+        hk, ek = (h >> k) & 1, (e >> k) & 1
+        merge = k == model.INDEX_BITS - 1 and (e >> model.INDEX_BITS) & 1
+        terms = step_terms(hk, ek, merge)
+        for coefficient, boundary in CUTS:
+            if terms[boundary - 1][0] != terms[boundary][0]:
+                continue
+            group = [t for t in range(8) if terms[t][0] == terms[boundary][0]]
+            parts = ([t for t in group if t < boundary], [t for t in group if t >= boundary])
+            sums = [model.accumulate([(states[terms[t][1]], bit_weights[k][terms[t][2]]) for t in part])
+                    for part in parts]
+            if all(part_sum[coefficient] for part_sum in sums):
+                found.add(f"merge c{coefficient}" if merge else f"({hk},{ek}) c{coefficient}")
+        states = [model.accumulate([(states[source], bit_weights[k][weight])
+                                    for destination, source, weight in terms if destination == s])
+                  for s in range(4)]
+    if not (h >> model.INDEX_BITS) & 1:
+        if states[1] != model.indicator(h, e, bit_weights):
+            raise AssertionError(f"step walk of h = {h:#x}, e = {e:#x} differs from the model")
+    return found
+
+
+def schedule_cover(records):
+    cover = set()
+    for record in records:
+        for number, (h, e, v) in enumerate(record["columns"]):
+            # A column with h_28 = 1 or v = 0 adds nothing to the tile sum, so its steps are not seen.
+            if (h >> model.INDEX_BITS) & 1 or v == model.ZERO:
+                continue
+            cover |= {f"{'AB'[number % 2]} {label}" for label in cut_groups(h, e, record["weights"])}
+    return cover
+
+
+PAIR_COVER = {f"{slot} {label}" for slot in "AB"
+              for label in ("(0,0) c1", "(0,1) c1", "(1,0) c1", "(1,1) c2", "merge c1")}
 
 
 # FORMAT
@@ -131,7 +215,10 @@ def main():
         records = build()
         (CASES / name).write_text(format_cases(records))
         pairs = sum(len(record["columns"]) // 2 for record in records)
-        print(f"{name}: {len(records)} records, {pairs} pairs")
+        cover = schedule_cover(records)
+        print(f"{name}: {len(records)} records, {pairs} pairs, cut groups reached: {', '.join(sorted(cover))}")
+        if name == "tile_pairs.hex" and not PAIR_COVER <= cover:
+            raise SystemExit(f"{name} misses cut groups: {', '.join(sorted(PAIR_COVER - cover))}")
 
 
 if __name__ == "__main__":

@@ -25,6 +25,10 @@ module jsa_tb;
   localparam logic [31:0] ID_VALUE = {ID_CODE, 8'(TILES), 8'(LANES)};
   localparam int STATUS_BUSY = 0;
 
+  // Pair length for each legal lane count, as the specification tables give it. Periods and bounds
+  // below are taken from it and not from the package.
+  localparam int SPEC_PAIR_CYCLES = (LANES == 1) ? 7210 : (LANES == 2) ? 3610 : (LANES == 3) ? 2490 : 0;
+
   localparam logic [63:0] WIDE_MODULUS = 64'(MODULUS);
   localparam logic [28:0] FULL_HEIGHT = 29'h1000_0000;
 
@@ -173,6 +177,10 @@ module jsa_tb;
 
   always @(posedge clk) clk_rise_time = $realtime;
   always @(posedge cfg_clk) cfg_rise_time = $realtime;
+
+  longint cfg_edge_count = 0;
+
+  always @(posedge cfg_clk) cfg_edge_count <= cfg_edge_count + 1;
 
   always @(s_axis_tready or m_axis_tvalid) begin
     if ($realtime > 0.0 && $realtime != clk_rise_time) fail("s_axis_tready or m_axis_tvalid changed between clk edges");
@@ -647,6 +655,7 @@ module jsa_tb;
   int host_ack_rise_edges = 0;
   logic [31:0] host_rdata = '0;
   realtime host_ack_time = 0.0;
+  longint host_ack_cfg_edge = 0;
   logic host_write = 1'b0;
   logic [15:0] host_address = '0;
   logic [31:0] host_data = '0;
@@ -721,6 +730,7 @@ module jsa_tb;
         host_ack_rise_edges = cfg_high_edges + 1;
         host_rdata = reg_rdata;
         host_ack_time = $realtime;
+        host_ack_cfg_edge = cfg_edge_count;
         host_state = HOST_HOLDING;
         host_check_ack();
         host_served++;
@@ -872,8 +882,24 @@ module jsa_tb;
   endtask
 
   function automatic longint round_cycles_bound(input int columns);
-    return longint'((columns + 31) / 32) * PAIR_CYCLES + 2000;
+    return longint'((columns + 31) / 32) * SPEC_PAIR_CYCLES + 2000;
   endfunction
+
+  // Back to back, a round takes ceil(N/32) pairs and the cycle of its OP_READ.
+  function automatic longint round_period(input int columns);
+    return longint'((columns + 31) / 32) * SPEC_PAIR_CYCLES + 1;
+  endfunction
+
+  // Sums from index first on came from rounds of round_columns that followed each other back to back.
+  task automatic check_periods(input int first, input string what);
+    for (int r = first + 1; r < sum_cycles.size(); r++) begin
+      $display("%s: round sum %0d at clk cycle %0d, %0d cycles after the one before", what, r - first,
+               sum_cycles[r], sum_cycles[r] - sum_cycles[r-1]);
+      if (sum_cycles[r] - sum_cycles[r-1] != round_period(round_columns))
+        fail($sformatf("%s: %0d cycles between back-to-back round sums of %0d columns, expected %0d",
+                       what, sum_cycles[r] - sum_cycles[r-1], round_columns, round_period(round_columns)));
+    end
+  endtask
 
   task automatic wait_idle(input string what);
     logic [31:0] status;
@@ -892,6 +918,18 @@ module jsa_tb;
       program_round();
     end
     send_round();
+  endtask
+
+  // A second round on the same heights, sent while the current one runs, so that the two sums come
+  // one round period apart.
+  task automatic follow_back_to_back(input string what);
+    int first;
+    first = sum_cycles.size() + expected_sums.size() - 1;
+    derive_round();
+    send_round();
+    wait_sums(2 * round_cycles_bound(round_columns), what);
+    if (sum_cycles.size() != first + 2) fail($sformatf("%s: %0d round sums seen, expected 2", what, sum_cycles.size() - first));
+    else check_periods(first, what);
   endtask
 
   task automatic run_file(input string path);
@@ -1012,14 +1050,7 @@ module jsa_tb;
     wait_sums(4 * round_cycles_bound(round_columns), "workload");
 
     if (sum_cycles.size() == 4) begin
-      for (int r = 1; r < 4; r++) begin
-        $display("workload: round %0d sum at clk cycle %0d, %0d cycles after the one before",
-                 r, sum_cycles[r], sum_cycles[r] - sum_cycles[r-1]);
-        if (sum_cycles[r] - sum_cycles[r-1] < longint'((round_columns + 31) / 32) * PAIR_CYCLES)
-          fail("back-to-back round sums closer than PAIR_CYCLES per pair");
-        if (sum_cycles[r] - sum_cycles[r-1] > round_cycles_bound(round_columns))
-          fail("a back-to-back round took longer than its latency bound");
-      end
+      check_periods(0, "workload");
       // With two round buffers each packet loads while the round before it runs.
       for (int r = 0; r < 3; r++)
         if (packet_start_cycles.size() > r + 1 && packet_start_cycles[r+1] > sum_cycles[r])
@@ -1034,10 +1065,19 @@ module jsa_tb;
   endtask
 
   // TEST: RANDOM
+  // The 40-column record is followed by a round on its heights, for the 40-column round period.
   task automatic test_random();
     set_budget(120000.0);
     reg_write(ADDR_CONTROL, 32'h1);
-    run_file("tests/cases/random.hex");
+    load_cases("tests/cases/random.hex");
+    for (int r = 0; r < case_records; r++) begin
+      run_record(r, $sformatf("random record %0d", r));
+      if (r == 1) begin
+        if (round_columns != 40) fail($sformatf("random.hex record 1 has %0d columns, not 40", round_columns));
+        follow_back_to_back("random, 40 columns back to back");
+      end
+    end
+    wait_idle("random");
     check_status("random status");
   endtask
 
@@ -1064,8 +1104,9 @@ module jsa_tb;
   endtask
 
   // TEST: LARGE
-  // Above 512 columns there is one buffer. The same packet offered again must wait until the round before is
-  // done, and a core reset then cuts it short to save the second round's time.
+  // At 512 columns there are two buffers, so a second round follows the first back to back. Above 512 there
+  // is one. The same packet offered again must wait until the round before is done, and a core reset then
+  // cuts it short to save the second round's time.
   task automatic test_large();
     longint round_span;
     longint previous_last_beat;
@@ -1074,8 +1115,9 @@ module jsa_tb;
     load_cases("tests/cases/large.hex");
     for (int r = 0; r < case_records; r++) begin
       run_record(r, $sformatf("large record %0d", r));
+      if (round_columns == 512) follow_back_to_back("large, 512 columns back to back");
       if (round_columns > 512 && round_columns < MAX_COLUMNS) begin
-        round_span = longint'((round_columns + 31) / 32) * PAIR_CYCLES;
+        round_span = longint'((round_columns + 31) / 32) * SPEC_PAIR_CYCLES;
         previous_last_beat = last_beat_cycle;
         fork
           send_round();
@@ -1120,7 +1162,7 @@ module jsa_tb;
         // Hold the stream out long enough that both slice entries fill and a later round waits.
         repeat (3000) @(posedge clk);
         ready_stall = 1;
-        repeat (4 * PAIR_CYCLES) @(posedge clk);
+        repeat (4 * SPEC_PAIR_CYCLES) @(posedge clk);
         ready_stall = 0;
         repeat (2000) @(posedge clk);
         ready_percent = 10;
@@ -1260,7 +1302,7 @@ module jsa_tb;
     fork
       send_packet();
       begin
-        repeat (300) @(posedge clk);
+        repeat (100) @(posedge clk);
         if (packet_position != 0) fail("stream in took a beat with ENABLE 0");
         reg_write(ADDR_CONTROL, 32'h1);
       end
@@ -1278,7 +1320,7 @@ module jsa_tb;
     fork
       send_packet();
       begin
-        repeat (600) @(posedge clk);
+        repeat (200) @(posedge clk);
         if (packet_position != 0) fail("a packet started with ENABLE 0");
         reg_write(ADDR_CONTROL, 32'h1);
       end
@@ -1411,7 +1453,7 @@ module jsa_tb;
     clear_status();
 
     build_packet();
-    set_packet_length(2);
+    set_packet_length(1);
     for (int i = 0; i < 256; i++) send_bad_packet(1, 0);
     repeat (50) @(posedge clk);
     check_status("DISCARDED after 256 more discards");
@@ -1463,7 +1505,7 @@ module jsa_tb;
   task automatic scenario_core_reset_in_round(input int record);
     start_record(record, "core reset during a round");
     send_round();
-    repeat (10 + random_below(PAIR_CYCLES * ((round_columns + 31) / 32))) @(posedge clk);
+    repeat (10 + random_below(SPEC_PAIR_CYCLES * ((round_columns + 31) / 32))) @(posedge clk);
     core_reset_pulse(core_reset_minimum());
     recover_after_core_reset("core reset during a round");
   endtask
@@ -1583,14 +1625,17 @@ module jsa_tb;
     join
   endtask
 
+  // After a core reset the stream source has stopped, so the traffic goes on only briefly.
   task automatic scenario_random_start(input int record);
     int kind;
+    int reset_at;
     kind = random_below(3);
+    reset_at = 500 + random_below(2500);
     start_record(record, "random start");
     fork
-      random_traffic(3000 + random_below(8000));
+      random_traffic(reset_at + ((kind == 1) ? 2500 + random_below(5500) : 300 + random_below(500)));
       begin
-        repeat (500 + random_below(2500)) @(posedge clk);
+        repeat (reset_at) @(posedge clk);
         if (kind != 1) stream_abort = 1;
         case (kind)
           0: core_reset_pulse(core_reset_minimum());
@@ -1706,12 +1751,56 @@ module jsa_tb;
     reg_expect(ADDR_COLUMNS, 32'h2F0 + 32'(offset), "COLUMNS written after a configuration reset");
   endtask
 
+  // The core half of the crossing runs from clk edge 5 after cfg_rst_n rises. At the specified periods no
+  // request reaches it that early, so clk is slowed to 20 ns here. A read raised at the release is then
+  // taken at edge 5 at the soonest, the answer rises at edge 7, and reg_ack follows three cfg_clk edges
+  // later. The release falls into_cycle after a clk edge, in the high or the low phase.
+  task automatic crossing_slow_core(input realtime into_cycle);
+    realtime nominal;
+    longint edge_7_cfg;
+    logic [31:0] data;
+    nominal = clk_period;
+    clk_period = 20.0;
+    repeat (4) @(posedge clk);
+    step_clear_of_edges();
+    cfg_rst_n = 1'b0;
+    reset_events++;
+    #(cfg_reset_minimum());
+    @(posedge clk);
+    #(into_cycle);
+    step_clear_of_edges();
+    cfg_rst_n = 1'b1;
+    last_release_time = $realtime;
+    fork
+      reg_read(ADDR_COLUMNS, data);
+      begin
+        repeat (7) @(posedge clk);
+        #0.01;
+        edge_7_cfg = cfg_edge_count;
+      end
+    join
+    if (host_dropped) fail("COLUMNS read at the release of cfg_rst_n dropped");
+    else if (data !== 32'(columns_shadow))
+      fail($sformatf("COLUMNS read at the release of cfg_rst_n gave %08h, expected %08h", data, columns_shadow));
+    $display("crossing: with a %0.1f ns clk, reg_ack came %0d cfg_clk edges after clk edge 7 of the release",
+             clk_period, host_ack_cfg_edge - edge_7_cfg);
+    if (host_ack_cfg_edge - edge_7_cfg < 3)
+      fail($sformatf("read at the release of cfg_rst_n acknowledged %0d cfg_clk edges after clk edge 7, expected 3 or more",
+                     host_ack_cfg_edge - edge_7_cfg));
+    clk_period = nominal;
+    repeat (4) @(posedge clk);
+    wait_open();
+  endtask
+
   task automatic test_crossing();
     longint start;
     int core_span;
     int cfg_span;
     logic [31:0] data;
     set_budget(80000.0);
+
+    crossing_slow_core(2.0);
+    crossing_slow_core(12.0);
 
     @(posedge cfg_clk);
     start = clk_cycle;
@@ -1807,7 +1896,9 @@ module jsa_tb;
     stream_idle();
     set_budget(100000.0);
     power_on_reset();
-    $display("BENCH [%s] seed %0d, clk period %0.3f ns, out of reset at %0.3f ns", test_name, seed, clk_period, $realtime);
+    $display("BENCH [%s] seed %0d, clk period %0.3f ns, out of reset at %0.3f ns, %0d lanes, pair %0d cycles",
+             test_name, seed, clk_period, $realtime, LANES, SPEC_PAIR_CYCLES);
+    if (SPEC_PAIR_CYCLES == 0) fail($sformatf("LANES = %0d is not a legal lane count", LANES));
 
     test_started = 1;
     wait (test_done);

@@ -10,6 +10,11 @@ module jsa_tile_tb;
   localparam int ERROR_LIMIT = 6;
   localparam logic [127:0] FILL_WORD = {128{1'b1}};
 
+  // Pair-step and pair lengths for each legal lane count, as the specification tables give them.
+  // The schedule below is planned from these and not from the package.
+  localparam int SPEC_STEP_CYCLES = (LANES == 1) ? 256 : (LANES == 2) ? 128 : (LANES == 3) ? 88 : 0;
+  localparam int SPEC_PAIR_CYCLES = (LANES == 1) ? 7210 : (LANES == 2) ? 3610 : (LANES == 3) ? 2490 : 0;
+
   typedef logic [EXT_W-1:0] ext_t;
 
   typedef struct packed {
@@ -76,8 +81,9 @@ module jsa_tile_tb;
     end
   end
 
+  // The longest run takes about 25 pairs, so the watchdog allows 40 at up to 1 ns a cycle.
   initial begin
-    #200000;
+    #(40 * SPEC_PAIR_CYCLES);
     $display("BENCH FAIL [%s] watchdog at %0.3f ns, cycle %0d", test_name, $realtime, cycle);
     $finish;
   end
@@ -267,24 +273,24 @@ module jsa_tile_tb;
           for (int p = 0; p < pairs; p++) begin
             place(pair_start, make_op(OP_START, random_word()[0], 2'(random_word()), random_data()));
             for (int k = 0; k < step_count; k++) begin
-              window = pair_start + longint'(k) * STEP_CYCLES;
+              window = pair_start + longint'(k) * SPEC_STEP_CYCLES;
               if (k < step_count - 1)
-                place_weights(plan_record_index, k + 1, pick(window + 16, window + STEP_CYCLES - 16, k));
+                place_weights(plan_record_index, k + 1, pick(window + 16, window + SPEC_STEP_CYCLES - 16, k));
               else if (p < pairs - 1)
-                place_weights(plan_record_index, 0, pick(window + 16, window + STEP_CYCLES - 16, k));
+                place_weights(plan_record_index, 0, pick(window + 16, window + SPEC_STEP_CYCLES - 16, k));
               else if (plan_next >= 0)
-                place_weights(plan_next, 0, pick(window + 16, window + STEP_CYCLES - 16, k));
+                place_weights(plan_next, 0, pick(window + 16, window + SPEC_STEP_CYCLES - 16, k));
             end
             if (p < pairs - 1) begin
-              place_operands(plan_record_index, p + 1, pair_start + 1, pair_start + PAIR_CYCLES - 2, p);
-              pair_start += PAIR_CYCLES + (plan_tight ? 0 : random_below(40));
+              place_operands(plan_record_index, p + 1, pair_start + 1, pair_start + SPEC_PAIR_CYCLES - 2, p);
+              pair_start += SPEC_PAIR_CYCLES + (plan_tight ? 0 : random_below(40));
             end
           end
-          plan_read = pair_start + PAIR_CYCLES + (plan_tight ? 0 : random_below(40));
+          plan_read = pair_start + SPEC_PAIR_CYCLES + (plan_tight ? 0 : random_below(40));
           place(plan_read, make_op(OP_READ, random_word()[0], 2'(random_word()), random_data()));
           expected_result[plan_read + 1] = record_sum(plan_record_index);
           if (plan_next >= 0)
-            place_operands(plan_next, 0, plan_read - PAIR_CYCLES + 1, plan_read - 1 + (plan_tight ? 0 : 20), 0);
+            place_operands(plan_next, 0, plan_read - SPEC_PAIR_CYCLES + 1, plan_read - 1 + (plan_tight ? 0 : 20), 0);
         end
         PLAN_READ: begin
           place(plan_at, make_op(OP_READ, random_word()[0], 2'(random_word()), random_data()));
@@ -293,8 +299,8 @@ module jsa_tile_tb;
         PLAN_START: place(plan_at, make_op(OP_START, random_word()[0], 2'(random_word()), random_data()));
         default: begin
           for (int k = 0; k < step_count - 1; k++) begin
-            window = plan_at + longint'(k) * STEP_CYCLES;
-            place_weights(plan_record_index, k + 1, pick(window + 16, window + STEP_CYCLES - 16, k));
+            window = plan_at + longint'(k) * SPEC_STEP_CYCLES;
+            place_weights(plan_record_index, k + 1, pick(window + 16, window + SPEC_STEP_CYCLES - 16, k));
           end
         end
       endcase
@@ -420,14 +426,15 @@ module jsa_tile_tb;
     run_records(1);
   endtask
 
+  // Each record runs with its read exactly SPEC_PAIR_CYCLES after the last START, then again with gaps.
   task automatic test_pairs();
     longint read_cycle;
     longint start;
     load_cases("tests/cases/tile_pairs.hex");
-    for (int r = 0; r < case_records; r++) begin
+    for (int r = 0; r < 2 * case_records; r++) begin
       start = cycle + 40 + random_below(20);
-      plan_first(r, start);
-      plan_run(r, start, -1, r % 2 == 0, read_cycle);
+      plan_first(r / 2, start);
+      plan_run(r / 2, start, -1, r % 2 == 0, read_cycle);
       wait_plan_done();
     end
   endtask
@@ -458,24 +465,33 @@ module jsa_tile_tb;
   endtask
 
   // A reset in mid-pair leaves the tile idle with a zero sum; then a run of pairs gives its exact sum.
+  // Three resets fall at random, then one just after START, one in step 27 of slot B and one in the
+  // drain after the final products.
   task automatic test_reset();
     longint read_cycle;
     longint start;
+    longint at [6];
     load_cases("tests/cases/tile_pairs.hex");
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 6; i++) begin
       start = cycle + 40;
+      at[0] = start + 1 + random_below(SPEC_PAIR_CYCLES - 10);
+      at[1] = start + 1 + random_below(SPEC_PAIR_CYCLES - 10);
+      at[2] = start + 1 + random_below(SPEC_PAIR_CYCLES - 10);
+      at[3] = start + 1;
+      at[4] = start + (INDEX_BITS - 1) * SPEC_STEP_CYCLES + SPEC_STEP_CYCLES / 2 + random_below(SPEC_STEP_CYCLES / 2);
+      at[5] = start + SPEC_PAIR_CYCLES - 1 - random_below(8);
       plan_first(i, start);
       plan_queue(PLAN_PAIR_WEIGHTS, i, start);
       plan_queue(PLAN_START, i, start);
-      plan_reset(start + 1 + random_below(PAIR_CYCLES - 10), 1 + random_below(6));
+      plan_reset(at[i], 1 + random_below(6));
       wait_cycle(reset_until + 2);
       plan.delete();
 
       plan_read_op(cycle + 10, '0);
       wait_plan_done();
       start = cycle + 40;
-      plan_first(3 + i, start);
-      plan_run(3 + i, start, -1, 1, read_cycle);
+      plan_first((3 + i) % case_records, start);
+      plan_run((3 + i) % case_records, start, -1, 1, read_cycle);
       wait_plan_done();
     end
   endtask
@@ -487,7 +503,12 @@ module jsa_tile_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     plan_reset(0, 6);
     wait_cycle(12);
-    $display("BENCH [%s] seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    $display("BENCH [%s] seed %0d, clk period %0.3f ns, %0d lanes, pair-step %0d cycles, pair %0d cycles",
+             test_name, seed, clk_period, LANES, SPEC_STEP_CYCLES, SPEC_PAIR_CYCLES);
+    if (SPEC_PAIR_CYCLES == 0) fail($sformatf("LANES = %0d is not a legal lane count", LANES));
+    if (STEP_CYCLES != SPEC_STEP_CYCLES || PAIR_CYCLES != SPEC_PAIR_CYCLES)
+      fail($sformatf("the package gives STEP_CYCLES %0d and PAIR_CYCLES %0d, the specification %0d and %0d",
+                     STEP_CYCLES, PAIR_CYCLES, SPEC_STEP_CYCLES, SPEC_PAIR_CYCLES));
 
     case (test_name)
       "workload": test_workload();
