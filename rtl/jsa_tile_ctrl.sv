@@ -78,6 +78,19 @@ module jsa_tile_ctrl
     return coef >= unit_first(lane) / 8 && coef <= unit_end(lane) / 8;
   endfunction
 
+  // Output coefficients of the tile sum that a lane's final products write.
+  function automatic bit sums_coefficient(input int lane, input int coef);
+    if (LANES == 3) begin
+      return lane == 0 ? coef == 0 || coef == 3 : coef == lane;
+    end
+    return coef / (4 / LANES) == lane;
+  endfunction
+
+  // Lanes whose run ends inside a destination's group and whose last job is continued.
+  function automatic bit continues(input int lane);
+    return unit_end(lane) % 8 != 7;
+  endfunction
+
   // OPERATION DECODE
   logic op_weight;
   logic op_heights;
@@ -297,7 +310,7 @@ module jsa_tile_ctrl
     localparam int LAST_UNIT = unit_end(lane);
     localparam logic [2:0] END_POSITION = 3'(LAST_UNIT % 8);
     localparam logic [1:0] END_COEFFICIENT = 2'(LAST_UNIT / 8);
-    localparam bit CUT_AT_END = LAST_UNIT % 8 != 7;
+    localparam bit CUT_AT_END = continues(lane);
 
     logic [1:0] product_index;
     logic [4:0] run_unit;
@@ -364,7 +377,7 @@ module jsa_tile_ctrl
         slot = final_slot;
         coefficient = final_coefficient;
       end else begin
-        active = run_unit < 5'(COUNT);
+        active = {1'b0, run_unit} < 6'(COUNT);
         slot = slot_q;
         coefficient = unit[4:3];
       end
@@ -394,7 +407,7 @@ module jsa_tile_ctrl
             job_start_d[lane] = (group_first[position] || run_unit == '0) && product_index == 2'd0;
             job_last_d[lane] = (group_last[position] || run_unit == 5'(COUNT - 1)) && product_index == 2'd3;
             job_init_d[lane] = job_start_d[lane] && continued;
-            init_select_d[lane][{write_bank_q, destination[term], coefficient}] = 1'b1;
+            init_select_d[lane][{write_bank_q, destination[term], coefficient}] = CUT_AT_END;
           end
           tag_d[lane].last = job_last_d[lane];
         end
@@ -434,11 +447,23 @@ module jsa_tile_ctrl
     wrap <= wrap_d;
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  // Only a lane whose run ends inside a group continues a job from a state field, so the others
+  // have no field select and always start from the tile sum.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_init
+    if (continues(lane)) begin : g_continued
+      always_ff @(posedge clk) begin
+        if (job_start_d[lane]) begin
+          init_select[lane] <= init_select_d[lane];
+          init_from_sum[lane] <= init_from_sum_d[lane];
+        end
+      end
+    end else begin : g_sum_only
+      assign init_select[lane] = '0;
+      assign init_from_sum[lane] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
       if (job_start_d[lane]) begin
-        init_select[lane] <= init_select_d[lane];
-        init_from_sum[lane] <= init_from_sum_d[lane];
         init_coefficient[lane] <= tag_d[lane].coefficient;
       end
     end
@@ -547,7 +572,7 @@ module jsa_tile_ctrl
       sum_write = 1'b0;
       sum_data = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (landing[lane].last && landing[lane].to_sum && landing[lane].coefficient == 2'(coef)) begin
+        if (sums_coefficient(lane, coef) && landing[lane].last && landing[lane].to_sum && landing[lane].coefficient == 2'(coef)) begin
           sum_write = 1'b1;
           sum_data |= lane_result[lane];
         end
