@@ -750,8 +750,8 @@ Tile
 
 The tile outline is computed at run time from the synthesised cell area, plus
 the growth of the flops into scan flops and the tap cells, at 58% utilization
-and twice as tall as wide. At L = 3 the die is 69.822 x 137.70 um (width x
-height, 9,614.5 um2), with a core of 67.66 x 135.54 um. At L = 2 it was
+and twice as tall as wide. At L = 3 the die is 68.904 x 136.08 um (width x
+height, 9,376.4 um2), with a core of 66.74 x 133.92 um. At L = 2 it was
 56.862 x 111.78 um.
 
 Every signal pin is on M4. The operand bus, rst_n, scan_en, test_mode and
@@ -783,13 +783,13 @@ sliced register is within 1.5 um of its site. Signals route on M2 to M5.
 Top
 ---
 
-At L = 3 the top die is 416.29 x 612.90 um (255,144 um2). From west to east
+At L = 3 the top die is 412.61 x 606.42 um (250,217 um2). From west to east
 it holds the west strip (72 um), a channel of 10 um, four tile columns of
-69.822 um with three channels between them, another channel of 10 um and the
-east strip (15 um), 72 + 10 + 279.29 + 30 + 10 + 15 = 416.29 um. From south
+68.904 um with three channels between them, another channel of 10 um and the
+east strip (15 um), 72 + 10 + 275.62 + 30 + 10 + 15 = 412.62 um. From south
 to north it holds a margin of 24 um for the clock, reset and register port
-entry, four tile rows of 137.70 um with three channels and a margin of 8 um,
-24 + 550.80 + 30 + 8 = 612.80 um before rounding to the row grid. The tile
+entry, four tile rows of 136.08 um with three channels and a margin of 8 um,
+24 + 544.32 + 30 + 8 = 606.32 um before rounding to the row grid. The tile
 pitches are rounded down to the site, row and track grids, so a channel can
 come out a little under 10 um. At L = 2 the die was 364.45 x 509.22 um.
 The west strip is 72 um wide rather than 60 um, because at 60 um the weight
@@ -1022,6 +1022,10 @@ syntheses below are recorded in ``runs/``.
      - 31,501
      - 5,929
      - 4,817 um2
+   * - Tile at L = 3, as built
+     - 30,462
+     - 5,880
+     - 4,679 um2
    * - Top, own logic, synthesis at L = 2
      - 22,343
      - 6,931

@@ -24,6 +24,20 @@ trunk, groups balanced     jsa       f22898e  final      +7.4       0         +1
 ECO, taps kept             jsa       6bd306c  final      +4.5       0         +10.0        n/r     n/r
 inputs padded              jsa       b93973a  final      +0.4       0         +10.0        0       7,160
 groups by nearest cell     jsa       efbd7b1  final      +3.2       0         +10.2        0       7,223
+three lanes                jsa_tile  c728557  place      -34.3      -208.8    +6.5         n/r     5,497
+three lanes                jsa_tile  c728557  clock      +18.0      0         +5.0         n/r     5,703
+three lanes                jsa_tile  c728557  groute     +10.8      0         +11.1        n/r     5,736
+three lanes                jsa_tile  c728557  final      +14.1      0         +12.2        0       5,770
+three lanes, stock clock   jsa       c728557  clock      -397.1     -17,546   +4.0         n/r     6,971
+three lanes, stock clock   jsa       c728557  groute     -264.2     -9,044    +7.1         n/r     7,323
+SLVT trunk                 jsa       (local)  groute     -222.5     -4,761    +8.0         n/r     7,291
+register roots, scan_en    jsa       (local)  clock      +22.2      0         +9.9         n/r     6,611
+register roots, scan_en    jsa       (local)  groute     +24.1      0         +7.7         n/r     7,026
+register roots, scan_en    jsa       (local)  final      +24.8      0         +10.0        0       7,069
+register port, port bufs   jsa       6ab5323  place      -22.3      -43.2     +22.6        n/r     6,934
+register port, port bufs   jsa       6ab5323  clock      +13.4      0         +1.0         n/r     6,737
+register port, port bufs   jsa       6ab5323  groute     -0.0       -0.0      +5.7         n/r     7,171
+register port, port bufs   jsa       6ab5323  final      +15.9      0         +10.1        0       7,176
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 
 n/r: not run at that stage or not recorded. "(local)" is a run of the flow before it was first
@@ -39,7 +53,12 @@ committed. The records beside this table describe the runs that decided somethin
 - ``top-signoff.rst``: the whole sign-off runs of the top and the ECO they called for.
 - ``own-checks.rst``: the project's own checks, their first results and the later layouts.
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout, both levels and the own checks.
+- ``three-lane-layouts.rst``: the three-lane tile and top, their clock latency and sign-off.
 
-Pictures of the placed levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
-``jsa_place_small.png``. Routed levels: ``jsa_tile_route.png`` (commit ``3212f9b``) and
-``jsa_route.png`` (commit ``efbd7b1``, after the ECO). All are made by ``scripts/picture.tcl``.
+"(local)" rows of the three-lane top ran in a work tree of commit ``c728557`` with the clock and
+constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
+
+Pictures of the placed two-lane levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
+``jsa_place_small.png``. Routed three-lane levels of commit ``6ab5323``: ``jsa_tile_route.png``,
+``jsa_route.png`` and ``jsa_route_small.png``, the top with its power grid hidden and the clock
+trunk in green. All are made by ``scripts/picture.tcl``.

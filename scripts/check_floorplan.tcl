@@ -25,7 +25,7 @@ proc within {value range} {
 set targets {
   jsa_tile {
     utilization {0.55 0.68}  setting_utilization 0.58  setting_aspect_ratio 2.0
-    width {50 70}  height {100 140}  aspect {1.9 2.1}
+    width {60 76}  height {120 152}  aspect {1.9 2.1}
     west {^clk$ ^rst_n$ ^scan_en$ ^test_mode$ ^scan_in ^op_}  east {^res_ ^scan_out}
     ordered_buses {op_data res_data}  clock_pin {clk west}
     pin_layers {M4}  supply_pin_layer M5  top_layer M5  supply_top_layer M5
@@ -33,7 +33,7 @@ set targets {
   }
   jsa {
     utilization {0.0 0.60}
-    width {330 400}  height {470 580}  aspect {1.3 1.6}
+    width {380 450}  height {560 670}  aspect {1.3 1.6}
     west {^s_axis_ {^scan_in\[([0-9]|1[0-5])\]$}}
     east {^m_axis_ {^scan_out\[([0-9]|1[0-5])\]$}}
     south {^clk$ ^cfg_clk$ ^core_rst_n$ ^cfg_rst_n$ ^reg_ ^scan_en$ ^test_mode$ {^scan_(in|out)\[1[6-9]\]$}}
