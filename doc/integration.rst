@@ -11,7 +11,8 @@ of ``jsa``, each placed whole with its tiles inside, and each reached only throu
 Every figure measured on a layout in these notes describes the L = 2 layouts of commit ``efbd7b1``,
 signed off by one ``make signoff`` run from a clean checkout (``runs/make-signoff.rst``, Make
 signoff from a clean checkout). The design is moving to L = 3 lanes per tile, with a larger tile
-and a larger top, and no L = 3 layout has been built or signed off yet. Each table of measured
+and a larger top. The three-lane tile is signed off and the three-lane top is laid out, but the
+block is not yet signed off at L = 3 (``runs/three-lane-layouts.rst``). Each table of measured
 figures names that run and commit in its title or in the column that holds the figures, so that the
 figures of the L = 3 sign-off can take their place.
 
@@ -326,16 +327,15 @@ Every hold budget is 0. The sign-off drives every input with a BUFx4_ASAP7_75t_L
 output with 10 fF, which stands for a neighbour's input pin and about 50 um of wire
 (``signoff/jsa.limits.toml``). The reset pins are bounded by a maximum delay of one core period
 alone (943 ps in func, 5 ns in shift). scan_en and test_mode are timed only in the layout mode,
-which asks them to reach every tile within one core period (``constraints/jsa.sdc``).
+which asks them to reach every flop and tile within one core period of the clock edge at the pin
+(``constraints/jsa.sdc``).
 
-The SDC sets each budget against the clock pin of one register of the level, chosen at the mean
-arrival by a procedure of the sign-off command (at_mean_arrival). Two references are in use,
-and neither is the system's, which the specification leaves to the stream's source:
-
-- the top's sign-off counts from the top's own flops,
-- flat timing counts from every flop of the block, the tiles' too. On an earlier layout it sat
-  17.7 ps earlier at FF, so the layout pads the hold of the core inputs by 25 ps more than the
-  sign-off asks (``runs/own-checks.rst``, section Later layouts).
+The SDC sets each budget against the clock pin of one reference register of the level, which
+``interface.rst`` (section Ports of jsa) defines: the level's own flop nearest the mean clock
+arrival, per clock, mode and corner. The top's sign-off and flat timing count from the same
+register, and the figures below were taken on the two-lane layout before that definition (flat
+timing then counted from every flop, the tiles' too, and the layout padded the core inputs' hold
+by 25 ps to cover the difference).
 
 Timing at the ports is close:
 
@@ -506,12 +506,13 @@ and took about 11 minutes from an empty build folder on 8 threads.
        too (1,794,409 in the top).
    * - ``final.spef``
      - The flow's own extraction of the routed level, one set of RC rules for every corner.
-   * - ``LEVEL.sdc``
-     - A copy of ``constraints/LEVEL.sdc``.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The level's SDC of each mode, written back from a session on the final database with
+       every port budget resolved to a number against the reference register at SS.
 
-The SDC holds every mode in one file. The environment variable ``SIGNOFF_MODE`` selects func or
-shift, and without it the file gives the layout mode that the flow uses. The file sources the
-sign-off command's helper for at_mean_arrival, so it reads only where that command is installed.
+The project's own SDC (``constraints/LEVEL.sdc``) holds every mode in one file, selected by the
+environment variable ``SIGNOFF_MODE``, and places its budgets with a helper of the sign-off
+command. The hand-off's SDC of each mode needs neither.
 The SRAMs' LEF and Liberty views are the kit's and are not copied. For simulation the project's
 own SRAM models in ``models/`` stand in for the kit's (specification, section Memories).
 
@@ -584,7 +585,8 @@ These were not run or not checked:
   scan_en = 0 only.
 - Flat timing at TT. It ran at SS and FF.
 - Any check of four copies together, or of the block in a die.
-- Any layout at L = 3.
+- Any sign-off of the whole block at L = 3. The three-lane tile is signed off and the three-lane
+  top is laid out, but its sign-off is not complete (``README.rst``, Status).
 
 Both levels' hold margins are thin (+7.7 ps in the top, +6.0 ps in the tile, at FF), and the
 top's setup margin at the stream inputs is +13.2 ps at SS.

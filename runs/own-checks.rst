@@ -331,6 +331,41 @@ mode only.
   the top, not the sign-off's, and the whole ``make own-checks`` run on the sign-off outputs is in
   ``make-signoff.rst``.
 
+Three lanes (commit ``d8bd54e``)
+--------------------------------
+
+All six checks ran on the sign-off outputs of the three-lane tile (the tile's ``--record`` run)
+and of the three-lane top (its sign-off run of ``d8bd54e``, outputs read once written), with flat
+timing counting the budgets from the interface's reference register.
+
+==========================  ============================================  ========
+Check                       Figure                                        Result
+==========================  ============================================  ========
+Flat timing, func SS        setup -3.6 ps, hold +23.2 ps                  fail
+Flat timing, func FF        setup +212.2 ps, hold +7.2 ps                 pass
+Flat timing, shift SS, FF   pass at both corners                          pass
+Stream inputs, func SS      setup +5.5 ps (s_axis_tvalid), hold +44.2 ps  pass
+Clock, clk port to flop     505.8 to 608.8 ps at SS (limit 595)           fail
+Clock skew, block           103.1 ps at SS, 110.5 ps at FF (limit 100)    fail
+Tile pins, tile trees       341.6 to 389.1 ps; 171 to 212 ps, skew 31.1   pass
+SLVT share                  8.0% tile, 7.4% top                           pass
+Slice check                 2,126 registers, 0.000 um                     pass
+Scan shift, four-state      every chain, no unknown control output        pass
+==========================  ============================================  ========
+
+The failing path in flat timing runs from ``u_sequencer.pair_cycle[1]`` to a heights SRAM's
+address, launched at 598.1 ps against the SRAM's clock at 592.9 ps through the SRAM inputs' hold
+buffers. The latest flops of the block are 1,585 registers of the west strip's south register
+tree, all above 595 ps: the weight generator's gated coefficient, pair and hold registers
+(up to 608.8 ps), the stream in's entry and value registers and value SRAM 1's read hold. The
+earliest are three channel registers of tile column 2 (505.8 ps). The clock stage's estimate had
+put that register tree's mean at the latest group's 498.6 ps. On the routed layout the flow's own
+extraction gives the weight generator's hold registers 586.5 ps and the sign-off's extraction
+608.8 ps in flat timing; where the estimate loses the difference has not been traced. The tiles'
+flops lie at 513 to 592 ps.
+Left for the next layout: more register roots along the west strip, so that its trees are
+shallower, and the estimate taken at the layers on which the register trees route.
+
 Open
 ----
 
@@ -343,9 +378,8 @@ What was not checked:
 - The SRAMs have only a typical view, which serves both corners with the SDC's doubled derate.
 - The simulations are zero-delay, apart from the flops' 20 ps. They shift the chains but do not
   capture through them, and the four-state run keeps every input idle.
-- The flat check judges the core inputs against the mean over every flop of the block, the tiles'
-  too, while the top's own sign-off takes the top's flops. The layout pads for the difference;
-  neither reference is the system's, which the specification leaves to the stream's source.
+- The reference register of the port budgets is the interface's, and neither it nor the top's
+  sign-off's is the system's, which the specification leaves to the stream's source.
 
 Commands, from the project's root:
 
