@@ -1040,9 +1040,11 @@ estimate and within its ceiling.
 RTL freeze
 ==========
 
-The RTL is frozen from the commit that adds this section. Both benches reach 100% of the lines
-and branches that the sign-off command counts, both levels pass the mutation bars, and the
-routed layouts of both levels were built from this RTL. The last change before the freeze only
-starts the tile's own run-time checks at its first reset, because a netlist powers up in any
-state and the top's gate-level runs failed those checks at time 0. Any later RTL change needs a
-reason from a report, a review or a failing test, and is named with it in the commit message.
+The RTL is frozen again at three lanes, from commit ``d5ac4c9``. The change from two lanes came
+from the first synthesis count, which put the two-lane tile 8,200 cells under the planned 27,000,
+where three lanes come 3,500 over it (section Throughput and size). Both benches reach 100% of
+the lines and branches that the sign-off command counts, the tile passes its mutation bars and
+the top passes its control draw, and both levels were laid out from this RTL. The top's draw of
+the whole design is below its bar (``signoff/pending``). The two-lane RTL had been frozen before
+and was signed off at commit ``efbd7b1``. Any later RTL change needs a reason from a report, a review or
+a failing test, and is named with it in the commit message.
