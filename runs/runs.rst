@@ -38,6 +38,8 @@ register port, port bufs   jsa       6ab5323  place      -22.3      -43.2     +2
 register port, port bufs   jsa       6ab5323  clock      +13.4      0         +1.0         n/r     6,737
 register port, port bufs   jsa       6ab5323  groute     -0.0       -0.0      +5.7         n/r     7,171
 register port, port bufs   jsa       6ab5323  final      +15.9      0         +10.1        0       7,176
+lane 2 select removed      jsa_tile  d5ac4c9  final      +26.9      0         +11.1        0       5,640
+lane 2 select removed      jsa       d5ac4c9  final      +1.4       0         +10.0        0       7,248
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 
 n/r: not run at that stage or not recorded. "(local)" is a run of the flow before it was first
