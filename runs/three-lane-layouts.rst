@@ -98,3 +98,15 @@ L    ``STEP_CYCLES``          ``PAIR_CYCLES``           Tile bench
 The bench holds its own table of these lengths and fails when the package disagrees. Before
 ``d5ac4c9`` every L = 1 run failed: the run-length compare was five bits wide, so 32 units read
 as 0 and no lane issued.
+
+Clock latency of the register trees
+-----------------------------------
+
+Flat timing of the layout of ``d8bd54e`` reads the west strip's south register tree at up to
+608.8 ps (``own-checks.rst``, section Three lanes). The clock stage's balance had brought every
+group's mean to the latest group's 498.6 ps in its placement estimate. The same estimate, read
+again on the stage's output database, gives the register groups' means at 544.5 to 563.4 ps and
+the small channel groups at 496.7 to 513.6 ps. So about 50 to 65 ps come on after the balance,
+within the clock stage (legalisation, repair), and the flow's extraction and the sign-off's add
+more. The tree's buffers stay inside the regions of their registers. Where the difference comes
+from has not been traced; it is the first step for the next top layout.
