@@ -108,5 +108,8 @@ group's mean to the latest group's 498.6 ps in its placement estimate. The same 
 again on the stage's output database, gives the register groups' means at 544.5 to 563.4 ps and
 the small channel groups at 496.7 to 513.6 ps. So about 50 to 65 ps come on after the balance,
 within the clock stage (legalisation, repair), and the flow's extraction and the sign-off's add
-more. The tree's buffers stay inside the regions of their registers. Where the difference comes
-from has not been traced; it is the first step for the next top layout.
+more. The tree's buffers stay inside the regions of their registers. A trial in which the clock
+stage's setup repair changed only the cells of failing paths (``repair_timing -few_cells``) left
+the groups' means where they were (563.7 ps against 563.4 ps for the largest), so the repair's
+resizing is not the cause. Where the difference comes from has not been traced; it is the first
+step for the next top layout.
