@@ -61,6 +61,6 @@ committed. The records beside this table describe the runs that decided somethin
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
 
 Pictures of the placed two-lane levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
-``jsa_place_small.png``. Routed three-lane levels of commit ``6ab5323``: ``jsa_tile_route.png``,
-``jsa_route.png`` and ``jsa_route_small.png``, the top with its power grid hidden and the clock
-trunk in green. All are made by ``scripts/picture.tcl``.
+``jsa_place_small.png``. Routed three-lane levels built from commit ``d8bd54e``:
+``jsa_tile_route.png``, ``jsa_route.png`` and ``jsa_route_small.png``, the top with its power grid
+hidden and the clock trunk in green. All are made by ``scripts/picture.tcl``.
