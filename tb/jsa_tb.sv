@@ -364,6 +364,7 @@ module jsa_tb;
   // that callers queue on. The bench stops on any disagreement with a case file.
   localparam int ROUND_TAKE = 0;
   localparam int ROUND_DERIVE = 1;
+  localparam int ROUND_GIVEN = 2;
   int round_tickets = 0;
   int round_served = 0;
   int round_command = ROUND_TAKE;
@@ -391,7 +392,7 @@ module jsa_tb;
         for (int y = 0; y < round_columns; y++) round_values[y] = case_words[position+y];
         position += round_columns;
         round_sum = case_words[position];
-      end else begin
+      end else if (round_command == ROUND_DERIVE) begin
         // New challenge and values on the current heights, so the round can follow the last one back to back.
         for (int k = 0; k < 2 * walk_bits; k++) round_challenge[k] = to_stream(random_element());
         for (int y = 0; y < round_columns; y++) round_values[y] = to_stream(random_element());
@@ -405,7 +406,7 @@ module jsa_tb;
         total = ext_add(total, column_product(previous, round_heights[y], from_stream(round_values[y])));
         previous = round_heights[y];
       end
-      if (round_command == ROUND_DERIVE) round_sum = to_stream(total);
+      if (round_command != ROUND_TAKE) round_sum = to_stream(total);
       else if (to_stream(total) !== round_sum)
         fail($sformatf("%s: record %0d (case %08h) expects %032h, bench reference gives %032h",
                        case_path, round_record, round_id, round_sum, to_stream(total)));
@@ -426,6 +427,13 @@ module jsa_tb;
 
   task automatic derive_round();
     round_command = ROUND_DERIVE;
+    round_tickets++;
+    wait (round_served == round_tickets);
+  endtask
+
+  // The caller has set the heights, challenge and values of the round.
+  task automatic given_round();
+    round_command = ROUND_GIVEN;
     round_tickets++;
     wait (round_served == round_tickets);
   endtask
@@ -1081,6 +1089,107 @@ module jsa_tb;
     check_status("random status");
   endtask
 
+  // ACCUMULATOR BOUND
+  // A lane sums a job's products unreduced in 68 bits, and the largest job can pass 2^67 (specification,
+  // section Multiply-accumulate pipeline). Random operands keep a sum near a quarter of its bound, so this
+  // round takes small signed challenge coefficients in its first seven bits (a negative one stands for p
+  // less its size), found by a search with the reference arithmetic. The states and weights of those
+  // steps then have many coefficients near p - 1. The low seven bits of t(y) are 89 for even y and 29 for
+  // odd y, and each column from y = 1 on has a coefficient-0 job of five terms at or above 2^67, in step 4
+  // into S(1,1) or in step 5 into S(0,0). The 17 columns reach that once in every tile, in slot A for
+  // tiles 1 to 15 and in slot B for tile 0. The round sum is checked as every other.
+  localparam int BOUND_BITS = 7;
+  localparam logic [6:0] BOUND_LOW_EVEN = 7'd89;
+  localparam logic [6:0] BOUND_LOW_ODD = 7'd29;
+  localparam int BOUND_CHALLENGE [BOUND_BITS][2][4] = '{
+    '{'{ 2,  0,  1,  0}, '{-4, -4, -2, -2}},
+    '{'{ 0, -1, -1,  0}, '{ 3, -3,  3, -3}},
+    '{'{ 1,  3,  4, -3}, '{ 0,  4,  4, -4}},
+    '{'{ 3,  0,  1, -3}, '{ 0,  2, -1, -2}},
+    '{'{-3, -3, -4, -1}, '{-4,  2,  3,  1}},
+    '{'{ 4,  1,  4,  2}, '{-1,  4, -1, -4}},
+    '{'{ 0, -2, -1,  1}, '{-1, -4,  2, -2}}};
+  localparam logic [71:0] BOUND_SUM = 72'(1) << 67;
+
+  // Challenge of bit k in the round below: zr for which = 0, zi for which = 1.
+  function automatic ext_t bound_element(input int k, input int which);
+    ext_t element;
+    int c;
+    for (int j = 0; j < 4; j++) begin
+      c = BOUND_CHALLENGE[k][which][j];
+      element[COEF_W*j +: COEF_W] = (c < 0) ? MODULUS - COEF_W'(-c) : COEF_W'(c);
+    end
+    return element;
+  endfunction
+
+  // Coefficient 0 of a * b as the lane accumulates it, a0 b0 + 3 (a1 b3 + a2 b2 + a3 b1), unreduced.
+  function automatic logic [71:0] unreduced_coefficient_0(input ext_t a, input ext_t b);
+    logic [71:0] sum;
+    sum = 72'(a[0 +: COEF_W]) * 72'(b[0 +: COEF_W]);
+    for (int i = 1; i < 4; i++)
+      sum += 72'(3) * 72'(a[COEF_W*i +: COEF_W]) * 72'(b[COEF_W*(4-i) +: COEF_W]);
+    return sum;
+  endfunction
+
+  // Largest unreduced coefficient-0 job of the first bits of a column, from the current weight table.
+  function automatic logic [71:0] largest_job_sum(input logic [28:0] h, input logic [28:0] e, input int bits);
+    ext_t state [4];
+    ext_t next [4];
+    logic [71:0] job [4];
+    logic [71:0] largest;
+    int a;
+    int b;
+    int c;
+    int l;
+    int destination;
+    largest = '0;
+    state[0] = EXT_ONE;
+    for (int s = 1; s < 4; s++) state[s] = '0;
+    for (int k = 0; k < bits; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        next[s] = '0;
+        job[s] = '0;
+      end
+      for (int source = 0; source < 8; source++) begin
+        c = source >> 2;
+        l = (source >> 1) & 1;
+        a = source & 1;
+        b = a ^ int'(h[k]) ^ c;
+        destination = 2 * ((a & int'(h[k])) | (a & c) | (int'(h[k]) & c)) +
+                      (((b < int'(e[k])) || (b == int'(e[k]) && l == 1)) ? 1 : 0);
+        next[destination] = ext_add(next[destination], ext_mul(state[2*c+l], weight_table[k][2*a+b]));
+        job[destination] += unreduced_coefficient_0(state[2*c+l], weight_table[k][2*a+b]);
+      end
+      for (int s = 0; s < 4; s++) if (job[s] > largest) largest = job[s];
+      state = next;
+    end
+    return largest;
+  endfunction
+
+  task automatic run_accumulator_bound();
+    logic [21:0] upper;
+    wait_idle("before the accumulator bound");
+    round_columns = TILES + 1;
+    upper = '0;
+    for (int y = 0; y < round_columns; y++) begin
+      upper += 22'(1 + random_below(1 << 13));
+      round_heights[y] = {upper, (y % 2 == 0) ? BOUND_LOW_EVEN : BOUND_LOW_ODD};
+    end
+    for (int k = 0; k < INDEX_BITS; k++) begin
+      round_challenge[2*k] = to_stream((k < BOUND_BITS) ? bound_element(k, 0) : random_element());
+      round_challenge[2*k+1] = to_stream((k < BOUND_BITS) ? bound_element(k, 1) : random_element());
+    end
+    for (int y = 0; y < round_columns; y++) round_values[y] = to_stream(random_element());
+    round_id = 32'hB000_0000 | 32'(random_word()[15:0]);
+    given_round();
+    for (int y = 1; y < round_columns; y++)
+      if (largest_job_sum(round_heights[y-1], round_heights[y], BOUND_BITS) < BOUND_SUM)
+        fail($sformatf("accumulator bound: column %0d has no job at or above 2^67", y));
+    program_round();
+    send_round();
+    wait_idle("accumulator bound");
+  endtask
+
   // TEST: EDGE
   task automatic test_edge();
     set_budget(100000.0);
@@ -1101,6 +1210,9 @@ module jsa_tb;
 
     run_file("tests/cases/maxval.hex");
     check_status("maxval status");
+
+    run_accumulator_bound();
+    check_status("accumulator bound status");
   endtask
 
   // TEST: LARGE
