@@ -865,10 +865,13 @@ power.
 The clk trunk runs north from the port up the middle vertical channel,
 branches along the middle horizontal channel and runs along each vertical
 channel to two taps, between tile rows 0 and 1 and between rows 2 and 3. Each
-tap drives the clock pins of its nearest tiles. Beside each tap stands the
-root of a register tree, driven from the column stage, which clocks the
-registers nearest it in the strips and channels. Each group of sinks then
-takes delay stages until its flops' mean arrival meets the latest group's.
+tap drives the clock pins of its nearest tiles. Beside each tap stand the
+root of a register tree, which clocks the ungated registers nearest it in the
+strips and channels, and the root of a gate net, which feeds the clock gates
+nearest it. Both are driven from the column stage, so a gated register sits
+one tree below its gate, with no tree above the gate. Each group of sinks then takes
+delay stages until its flops' mean arrival meets the latest group's. The
+trunk's nets are routed first, on M6 and M7, with at most a fifth of detour.
 Clock buffers sit only in channels and strips. The cfg_clk tree stays in the
 west strip's south margin and the strip.
 
@@ -937,7 +940,7 @@ to 362 ps and the block's flops came within 22 ps of the limit.
    * - clk port to the tile clock pins
      - 320 ps
      - Six SLVT BUFx24 trunk stages (root, riser, middle, arm, column,
-       tap) on M6 and M7 at twice the width and spacing
+       tap) on M6 and M7 at the default width, routed ahead of other nets
    * - Tile clock pin to the tile's flops
      - 215 ps
      - The tile's own tree, 177 to 209 ps in the routed three-lane tile

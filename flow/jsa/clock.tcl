@@ -29,10 +29,12 @@ foreach inst [$block getInsts] {
 # The trunk runs from the clk pin up the middle vertical channel to the middle horizontal channel,
 # along it to every vertical channel, and up and down each of these to a tap between tile rows 0
 # and 1 and one between rows 2 and 3. Each tap drives the clock pins of its nearest tiles. Beside
-# it stands the root of one register tree, which the tree builder builds, driven from the column
-# one stage earlier, because the register trees are deeper than the tiles' pin nets. No trunk
-# buffer drives more than about 300 um of wire. The trunk's cells are placed by hand and kept
-# from later steps.
+# it stand the roots of a register tree and of a gate net, both driven from the column one stage
+# earlier, because the register trees are deeper than the tiles' pin nets. The gate net feeds
+# the clock gates near the tap, so that a gated register pays one tree below its gate and not a
+# second one above it, as it did on the register tree (586.5 ps against 495.4 for the earliest
+# register of the same tree in the routed layout of d8bd54e). No trunk buffer drives more than
+# about 300 um of wire. The trunk's cells are placed by hand and kept from later steps.
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
@@ -77,38 +79,49 @@ foreach x $channels arm [list 0 0 1 2 2] {
   foreach y $tap_rows {
     set tap [trunk_buffer clk_trunk_tap_[llength $taps] $x $y $column]
     set registers [trunk_buffer clk_trunk_registers_[llength $taps] $x [expr {$y + 1.0}] $column]
-    lappend taps [list $x $y $tap $registers]
+    lappend taps [list $x $y $tap $registers $column]
   }
 }
 
-# Every sink takes the nearest tap, the tiles by their clock pins, and the registers through the
-# tap's register tree.
+# Every sink takes the nearest tap: the tiles by their clock pins, the clock gates through the
+# tap's gate net, and the other registers through its register tree.
+set gate_nets {}
 foreach iterm $sinks {
   set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set is_tile [expr {[[[$iterm getInst] getMaster] getName] eq "jsa_tile"}]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set master [[[$iterm getInst] getMaster] getName]
+  set nearest ""
   foreach tap $taps {
-    lassign $tap tap_x tap_y tap_net register_net
-    set distance [expr {abs([ord::dbu_to_microns $x] - $tap_x) + abs([ord::dbu_to_microns $y] - $tap_y)}]
-    if {$best eq "" || $distance < $nearest} {
-      set best [expr {$is_tile ? $tap_net : $register_net}]
-      set nearest $distance
+    lassign $tap tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$nearest eq "" || $distance < $best_distance} {
+      set nearest $tap
+      set best_distance $distance
     }
   }
-  $iterm connect $best
+  lassign $nearest tap_x tap_y tap_net register_net column_net
+  set index [lsearch -exact $taps $nearest]
+  if {$master eq "jsa_tile"} {
+    $iterm connect $tap_net
+  } elseif {[string match ICG* $master]} {
+    if {![dict exists $gate_nets $index]} {
+      dict set gate_nets $index [trunk_buffer clk_trunk_gates_$index $tap_x [expr {$tap_y - 1.0}] $column_net]
+    }
+    $iterm connect [dict get $gate_nets $index]
+  } else {
+    $iterm connect $register_net
+  }
 }
 global_connect
 regroup $fenced
 detailed_placement
 
-# The trunk routes on the upper layers at twice the width, which more than halves its wires' delay.
+# The trunk routes on M6 and M7 at the default width. A rule of twice the width and spacing gave
+# no wider wire, because the router keeps M6 and M7 at their least width where the cuts below would
+# have to be as wide, yet the clock stage's estimate priced the rule: in the layout of d8bd54e the
+# register trees' flops came 50 to 65 ps after the balance's figures, and the tiles' pins 40 to 60.
 set ::trunk_nets [lmap name $trunk_cells { string cat $name _out }]
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach net $::trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
-}
 run_hook clock_trunk
 foreach name $trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
@@ -125,11 +138,12 @@ foreach inst [$block getInsts] {
   }
 }
 set register_nets [lmap tap $taps { [lindex $tap 3] getName }]
+set gate_net_names [lmap net [dict values $gate_nets] { $net getName }]
 set_wire_rc -clock -layer $clock_wire_layer
 set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets]
 run_hook clock_tree
 clock_tree_synthesis {*}$::cts_options
-set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets [concat $register_nets cfg_clk]]
+set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets [concat $register_nets $gate_net_names cfg_clk]]
 run_hook clock_tree
 clock_tree_synthesis {*}$::cts_options
 
@@ -216,6 +230,7 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 estimate_parasitics -placement
 set groups {}
+set index 0
 foreach tap $taps {
   lassign $tap x y tap_net register_net
   set tile_pins [lmap iterm [$tap_net getITerms] {
@@ -225,10 +240,17 @@ foreach tap $taps {
     set pins [sink_pins $tile_pins]
     lappend groups [list "[$tap_net getName] tiles" $pins $pins $tile_insertion]
   }
-  set registers [tree_registers $register_net]
-  if {[llength $registers]} {
-    set roots [sink_pins [lmap iterm [$register_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-    lappend groups [list "[$register_net getName] registers" $roots $registers 0]
+  set register_groups [list $register_net]
+  if {[dict exists $gate_nets $index]} {
+    lappend register_groups [dict get $gate_nets $index]
+  }
+  incr index
+  foreach net $register_groups {
+    set registers [tree_registers $net]
+    if {[llength $registers]} {
+      set roots [sink_pins [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+      lappend groups [list "[$net getName] registers" $roots $registers 0]
+    }
   }
 }
 

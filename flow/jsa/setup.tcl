@@ -65,5 +65,5 @@ set clock_skew_limit 60
 # timing reads 177.2 to 209.4 ps, a mean 9 ps above the two-lane tile's.
 set tile_insertion 194                  ;# ps
 set delay_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set max_delay_stages 6
+set max_delay_stages 8
 set hold_margin 10
