@@ -40,6 +40,10 @@ register port, port bufs   jsa       6ab5323  groute     -0.0       -0.0      +5
 register port, port bufs   jsa       6ab5323  final      +15.9      0         +10.1        0       7,176
 lane 2 select removed      jsa_tile  d5ac4c9  final      +26.9      0         +11.1        0       5,640
 lane 2 select removed      jsa       d5ac4c9  final      +1.4       0         +10.0        0       7,248
+gate nets, default width   jsa       669c103  place      +0.4       0         +25.9        n/r     6,957
+gate nets, default width   jsa       669c103  clock      -14.0      -116.8    +1.2         n/r     6,751
+gate nets, default width   jsa       669c103  groute     +2.1       0         +5.3         n/r     6,944
+gate nets, default width   jsa       669c103  final      +36.2      0         +10.0        0       7,028
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 
 n/r: not run at that stage or not recorded. "(local)" is a run of the flow before it was first
@@ -61,6 +65,7 @@ committed. The records beside this table describe the runs that decided somethin
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
 
 Pictures of the placed two-lane levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
-``jsa_place_small.png``. Routed three-lane levels built from commit ``d8bd54e``:
-``jsa_tile_route.png``, ``jsa_route.png`` and ``jsa_route_small.png``, the top with its power grid
-hidden and the clock trunk in green. All are made by ``scripts/picture.tcl``.
+``jsa_place_small.png``. The routed three-lane tile built from commit ``d8bd54e``:
+``jsa_tile_route.png``. The routed three-lane top built from commit ``669c103``: ``jsa_route.png``
+and ``jsa_route_small.png``, with its power grid hidden and the clock trunk and gate nets in
+green. All are made by ``scripts/picture.tcl``.

@@ -111,5 +111,44 @@ within the clock stage (legalisation, repair), and the flow's extraction and the
 more. The tree's buffers stay inside the regions of their registers. A trial in which the clock
 stage's setup repair changed only the cells of failing paths (``repair_timing -few_cells``) left
 the groups' means where they were (563.7 ps against 563.4 ps for the largest), so the repair's
-resizing is not the cause. Where the difference comes from has not been traced; it is the first
-step for the next top layout.
+resizing is not the cause.
+
+We then traced one late register's clock path stage by stage in three sessions: the clock stage
+itself, a new session on its output database, and the routed top with the flow's extraction.
+Below the trunk the three agree. The trunk does not: the clock stage reached the register root
+of the west strip's south tap at 222.3 ps, a new session at 269.5 ps and the routed top at
+281.7 ps, and the column stage's wire down to that tap took 17.2 ps against 52.7 ps routed. The
+trunk nets carried a rule of twice the width and spacing on M6 and M7, which the clock stage's
+estimate priced. The router keeps M6 and M7 wires at their least width where the cuts below
+would have to be as wide (its log counts 4,705 um of such wire on 74 nets), and each segment of
+the routed trunk was drawn at the default width. The balance therefore ran 50 to 65 ps early for the register
+trees and 40 to 60 ps early for the tiles' pins. Dropping the rule and nothing else moved the
+clock stage's figures by that much: the tiles' pins of the first tap from 277.0 to 339.7 ps,
+against 306 to 344 ps routed.
+
+The same trace showed the second cause. The latest register, ``u_weight_gen.zr_hold[68]``, sat
+behind a clock gate that hung from a leaf of the register tree, so it paid two trees: 586.5 ps
+against 495.4 ps for the earliest register of the same tree. Each tap now has a gate net beside
+its register root, driven from the column stage, which feeds the clock gates nearest it
+(``flow/jsa/clock.tcl``). The trunk nets are also routed first, each within a fifth of its
+span, and the small channel groups may take eight delay stages instead of six.
+
+Results of the routed top of commit ``669c103`` (flow extraction, and flat timing with the
+tile's sign-off parasitics):
+
+=====================================  ======================  ======================
+Figure                                 ``d8bd54e``             ``669c103``
+=====================================  ======================  ======================
+Latest group in the balance            498.6 ps                537.4 ps
+Tiles' clock pins, routed              316.1 to 367.8 ps       303.2 to 324.9 ps
+Top's flops, routed                    495.4 to 586.5 ps       494.1 to 552.7 ps
+clk port to flop, flat, SS             505.8 to 608.8 ps       475.7 to 552.8 ps
+Skew, flat, SS and FF                  103.1 and 110.5 ps      77.1 and 78.7 ps
+Setup SS, hold FF (flow)               +1.4 ps, +10.0 ps       +36.2 ps, +10.0 ps
+Flat setup SS, hold FF                 -3.6 ps, +7.2 ps        +32.5 ps, +10.1 ps
+=====================================  ======================  ======================
+
+The flat figures of ``d8bd54e`` are from the sign-off's parasitics, those of ``669c103`` from the
+flow's (``make own-flat`` pointed at ``build/jsa/final.spef``, func only); the sign-off run of
+``a7cfde8`` gives the latter's final figures. The ECO added 195 hold buffers and its SRAM clock
+buffers still move up to 82.7 um to a free place.
