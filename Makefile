@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 include mk/flow.mk
 include mk/own_checks.mk
 
-.PHONY: all ci model cases bench mutants formal lock signoff signoff-tile signoff-top
+.PHONY: all ci model cases bench mutants formal formal-mutants lock signoff signoff-tile signoff-top
 
 all: bench flow-ci
 
@@ -30,6 +30,10 @@ mutants:
 # FOLD PROOF
 formal:
 	formal/fold/prove.sh build/formal/fold
+
+# EQUIVALENT MUTANTS
+formal-mutants:
+	formal/mutants/prove.sh build/formal/mutants
 
 # SIGN-OFF
 # Each level is built to GDS and its views, then signed off; the top needs the tile's run. make
