@@ -60,6 +60,7 @@ committed. The records beside this table describe the runs that decided somethin
 - ``own-checks.rst``: the project's own checks, their first results and the later layouts.
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout, both levels and the own checks.
 - ``three-lane-layouts.rst``: the three-lane tile and top, their clock latency and sign-off.
+- ``make-signoff-three-lanes.rst``: ``make signoff`` from a clean checkout at three lanes.
 
 "(local)" rows of the three-lane top ran in a work tree of commit ``c728557`` with the clock and
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
