@@ -8,13 +8,11 @@ SRAMs and sixteen copies of the hardened walk tile, ``jsa_tile``, and runs its c
 of ``jsa``, each placed whole with its tiles inside, and each reached only through the ports of
 ``interface.rst`` (section Ports of jsa).
 
-Every figure measured on a layout in these notes describes the L = 2 layouts of commit ``efbd7b1``,
-signed off by one ``make signoff`` run from a clean checkout (``runs/make-signoff.rst``, Make
-signoff from a clean checkout). The design is moving to L = 3 lanes per tile, with a larger tile
-and a larger top. The three-lane tile is signed off and the three-lane top is laid out, but the
-block is not yet signed off at L = 3 (``runs/three-lane-layouts.rst``). Each table of measured
-figures names that run and commit in its title or in the column that holds the figures, so that the
-figures of the L = 3 sign-off can take their place.
+Every figure measured on a layout in these notes describes the three-lane layouts built by one
+``make signoff`` run from a clean checkout of commit ``a7cfde8``
+(``runs/make-signoff-three-lanes.rst``). In that run the tile is signed off and the top is not:
+the top's static drop on VSS is 2.006% against its 2.0% share, and its mutants miss their bar by
+one. Each table of measured figures names the run in its title.
 
 The figures of that run come from three places in its build folder:
 
@@ -33,7 +31,7 @@ Outline and pins
 Outlines
 --------
 
-.. list-table:: Outlines, make signoff of efbd7b1, L = 2
+.. list-table:: Outlines, make signoff of a7cfde8, L = 3
    :header-rows: 1
    :widths: 20 40 40
 
@@ -41,17 +39,14 @@ Outlines
      - Outline (width x height)
      - Area
    * - jsa_tile
-     - 56.862 x 111.78 um
-     - 6,356.0 um2
+     - 68.904 x 136.08 um
+     - 9,376.5 um2
    * - jsa
-     - 364.446 x 509.22 um
-     - 185,583 um2
+     - 412.614 x 606.42 um
+     - 250,217 um2
 
-The outlines are those of the abstracts, and the areas agree with the die areas in the sign-off
-reports. The specification (section Floorplan) gives widths of 56.81 um and 364.23 um. The
-layout's tile and top are 0.05 um and 0.22 um wider, and we quote the layout. The tile's outline
-is derived at run time from its synthesised cell area, so the L = 3 tile, and with it the top,
-will be larger. Their outlines are not known yet.
+The outlines are those of the abstracts. The tile's outline follows from its synthesised cell
+area at run time (specification, section Floorplan), and the top's from the tile's.
 
 The top holds the tiles as a 4 x 4 array, all in R0, row 0 at the south and column 0 at the
 west, between the west strip (SRAMs and control) and the east strip (result reduction and stream
@@ -63,7 +58,7 @@ Pins of jsa
 Every signal pin is 0.24 um deep and as wide as its layer's least width. Positions are measured
 from the lower left corner of the outline.
 
-.. list-table:: Pins of jsa, make signoff of efbd7b1, L = 2
+.. list-table:: Pins of jsa, make signoff of a7cfde8, L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -74,19 +69,19 @@ from the lower left corner of the outline.
    * - West
      - M4
      - s_axis_tdata[127:0], s_axis_tvalid, s_axis_tlast, s_axis_tready
-     - y = 245.7 to 263.5 um, in the gap between the SRAMs
+     - y = 294.3 to 312.2 um, in the gap between the SRAMs
    * - West
      - M6
      - scan_in[15:0]
-     - four at the middle of each tile row, y = 78.2 to 444.1 um
+     - four at the middle of each tile row, y = 90.3 to 527.4 um
    * - East
      - M4
      - m_axis_tdata[127:0], m_axis_tvalid, m_axis_tlast, m_axis_tready
-     - y = 224.8 to 284.4 um
+     - y = 273.4 to 333.0 um
    * - East
      - M4
      - scan_out[15:0]
-     - four at the middle of each tile row, y = 78.2 to 444.0 um
+     - four at the middle of each tile row, y = 90.3 to 527.5 um
    * - South
      - M5
      - scan_in[19:16], cfg_clk, cfg_rst_n, reg_req, reg_we, reg_addr[15:0], reg_wdata[31:0],
@@ -99,15 +94,15 @@ from the lower left corner of the outline.
    * - South
      - M5
      - scan_out[19]
-     - x = 185.2 um
+     - x = 209.3 um
    * - South
      - M5
      - clk
-     - x = 210.3 um, under the middle vertical channel
+     - x = 234.5 um, under the middle vertical channel
    * - South
      - M5
      - scan_out[18:16]
-     - x = 348.2 to 358.7 um, under the east strip
+     - x = 396.5 to 406.9 um, under the east strip
    * - North
      -
      - none
@@ -115,7 +110,7 @@ from the lower left corner of the outline.
    * - Whole outline
      - M9
      - VDD, VSS
-     - vertical straps 2.0 um wide from y = 1.07 to 508.15 um, 60 of VDD and 61 of VSS, at a
+     - vertical straps 2.0 um wide from y = 1.07 to 605.35 um, 68 of VDD and 69 of VSS, at a
        pitch of 6 um per rail with the rails 3 um apart
 
 The top routes signals on M2 to M7. M8 and M9 carry only its power grid.
@@ -126,7 +121,7 @@ Pins of jsa_tile
 The tile is placed only by the top, and its pins are listed here for completeness. Each bit of
 op_data and res_data is level with the band of its bit (specification, section Floorplan, Tile).
 
-.. list-table:: Pins of jsa_tile, make signoff of efbd7b1, L = 2
+.. list-table:: Pins of jsa_tile, make signoff of a7cfde8, L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -137,27 +132,27 @@ op_data and res_data is level with the band of its bit (specification, section F
    * - West
      - M4
      - op_data[123:0]
-     - y = 1.5 to 110.3 um
+     - y = 1.6 to 134.5 um
    * - West
      - M4
      - op_select, op_index[1:0], op_slot, op_code[2:0], clk, rst_n, scan_en, test_mode
-     - y = 49.7 to 58.5 um, clk at 55.9 um
+     - y = 60.5 to 71.3 um, clk at 68.0 um
    * - West
      - M4
      - scan_in[3:0]
-     - y = 14.4 to 96.5 um
+     - y = 17.3 to 117.7 um
    * - East
      - M4
      - res_data[123:0]
-     - y = 1.5 to 110.3 um
+     - y = 1.6 to 134.5 um
    * - East
      - M4
      - res_valid, scan_out[3:0]
-     - res_valid at y = 55.9 um, scan_out at 14.4 to 96.5 um
+     - res_valid at y = 68.0 um, scan_out at 17.3 to 117.7 um
    * - Whole outline
      - M5
      - VDD, VSS
-     - vertical straps 0.12 um wide, 11 of each rail, at a pitch of 5.4 um per rail
+     - vertical straps 0.12 um wide, 13 of each rail, at a pitch of 5.4 um per rail
 
 The tile routes signals on M2 to M5 and keeps nothing above M5.
 
@@ -182,12 +177,12 @@ Clocks
 ======
 
 clk enters at the south pin, runs up a trunk of six BUFx24 stages in the middle channels to the
-tile clock pins, and the strips' register trees are balanced to the tiles' flops (specification,
-section Floorplan, Top, and ``runs/top-clock-trunk.rst``). The neighbouring engine and memory
+tile clock pins, and the strips' register trees and clock gates are balanced to the tiles' flops
+(specification, section Floorplan, Top, and ``runs/three-lane-layouts.rst``). The neighbouring engine and memory
 fabric balance their trees to the block's latency (specification, section Clock latency and
 skew), which the flat timing of both levels measures from the clk port to every flop.
 
-.. list-table:: Clock latency from the port, make signoff of efbd7b1, L = 2, flat timing
+.. list-table:: Clock latency from the port, make signoff of a7cfde8, L = 3, flat timing
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
@@ -199,51 +194,50 @@ skew), which the flat timing of both levels measures from the clk port to every 
      - shift FF
    * - clk port to flop
      - 595 ps
-     - 491.7 to 572.8 ps
-     - 491.7 to 572.8 ps
-     - 320.7 to 390.6 ps
-     - 320.7 to 390.6 ps
+     - 487.2 to 567.5 ps
+     - 487.2 to 567.5 ps
+     - 336.2 to 418.5 ps
+     - 336.2 to 418.5 ps
    * - Skew across the block
      - 100 ps
-     - 81.2 ps
-     - 81.2 ps
-     - 69.9 ps
-     - 69.9 ps
+     - 80.2 ps
+     - 80.2 ps
+     - 82.3 ps
+     - 82.3 ps
    * - clk port to tile clk pins
      -
-     - 335.5 to 361.7 ps
-     - 335.5 to 361.7 ps
-     - 228.7 to 252.6 ps
-     - 228.7 to 252.6 ps
+     - 315.8 to 339.5 ps
+     - 315.8 to 339.5 ps
+     - 234.6 to 263.5 ps
+     - 234.6 to 263.5 ps
    * - Tile clk pin to flop
      - 350 ps
-     - 155.9 to 204.7 ps
-     - 155.9 to 204.7 ps
-     - 91.0 to 120.6 ps
-     - 91.0 to 120.6 ps
+     - 171.5 to 204.7 ps
+     - 171.5 to 204.7 ps
+     - 101.5 to 122.9 ps
+     - 101.5 to 122.9 ps
    * - Skew within a tile
      - 80 ps
-     - 39.9 ps
-     - 39.9 ps
-     - 27.3 ps
-     - 27.3 ps
+     - 31.1 ps
+     - 31.1 ps
+     - 20.5 ps
+     - 20.5 ps
    * - cfg_clk port to flop
      -
-     - 212.1 to 214.6 ps
-     - 212.1 to 214.6 ps
-     - 145.9 to 147.6 ps
-     - 145.9 to 147.6 ps
+     - 72.0 to 73.4 ps
+     - 72.0 to 73.4 ps
+     - 44.5 to 46.1 ps
+     - 44.5 to 46.1 ps
 
 Latency is the late arrival of the rising edge at a flop's clock pin with the SDC's derates,
-over 84,581 clk flops and 94 cfg_clk flops (``runs/own-checks.rst``, section Definitions). The
+over 100,917 clk flops and 94 cfg_clk flops (``runs/own-checks.rst``, section Definitions). The
 two modes gave the same clock figures. Flat timing ran at SS and FF only. The tile pin to flop
-figures are read from the run's logs, and their upper end of 204.7 ps at SS is in the tiles of
-column 2.
+figures are read from the run's logs.
 
 The sign-off command also reports the mean arrival at the top's port registers, which the
 specification names as the reference of the port budgets (next section):
 
-.. list-table:: Mean arrival at the port registers, make signoff of efbd7b1, L = 2, sign-off
+.. list-table:: Mean arrival at the port registers, make signoff of a7cfde8, L = 3, sign-off
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -252,17 +246,17 @@ specification names as the reference of the port budgets (next section):
      - TT
      - FF
    * - clk, 530 port registers
-     - 511.2 ps
-     - 405.2 ps
-     - 343.1 ps
+     - 497.2 ps
+     - 406.4 ps
+     - 358.2 ps
    * - Port skew, clk port registers (limit 47.2 ps in func)
-     - 16.5 ps
-     - 17.2 ps
-     - 17.8 ps
+     - 14.3 ps
+     - 14.9 ps
+     - 15.7 ps
    * - cfg_clk, 83 port registers
-     - 199.5 ps
-     - 160.3 ps
-     - 137.6 ps
+     - 67.3 ps
+     - 50.9 ps
+     - 42.1 ps
 
 The two modes gave the same figures here as well.
 
@@ -333,26 +327,28 @@ which asks them to reach every flop and tile within one core period of the clock
 The SDC sets each budget against the clock pin of one reference register of the level, which
 ``interface.rst`` (section Ports of jsa) defines: the level's own flop nearest the mean clock
 arrival, per clock, mode and corner. The top's sign-off and flat timing count from the same
-register, and the figures below were taken on the two-lane layout before that definition (flat
-timing then counted from every flop, the tiles' too, and the layout padded the core inputs' hold
-by 25 ps to cover the difference).
+register, and the layout no longer pads the core inputs' hold. Before that definition flat timing
+counted from every flop, the tiles' too, and the two-lane layout padded the core inputs' hold by
+25 ps to cover the difference.
 
-Timing at the ports is close:
+Timing at the ports:
 
-.. list-table:: Slack, make signoff of efbd7b1, L = 2
+.. list-table:: Slack, make signoff of a7cfde8, L = 3
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
      - Measured
    * - jsa setup, SS
-     - +13.2 ps (``s_axis_tdata[10]`` to ``u_stream_in.entry_data[138]``)
+     - +29.3 ps (``u_reduce.group_sum[0]`` to ``u_reduce.total[31]``)
    * - jsa hold, FF
-     - +7.7 ps (``u_stream_in.value_data[115]`` to an SRAM's ``wd_in[115]``)
+     - +8.1 ps
    * - jsa_tile setup, SS, and hold, FF
-     - +24.7 ps, +6.0 ps
+     - +32.5 ps, +11.0 ps
    * - Flat setup, func SS, and hold, FF
-     - +16.6 ps, +7.7 ps
+     - +29.3 ps, +8.1 ps
+   * - Flat, at the inputs, setup SS and hold FF
+     - +35.4 ps (``s_axis_tdata[20]``), +13.2 ps (``reg_wdata[28]``)
 
 Inside the top the tile's budgets are 600 ps on op\_*, rst_n and scan_in, and 650 ps on res\_*
 and scan_out, counted from the tile's own mean arrival (``signoff/jsa_tile.toml``).
@@ -404,7 +400,7 @@ The IR analysis of the top feeds each rail as the die is expected to feed it:
 
 A die whose bumps lie otherwise must run the analysis again on its own feed.
 
-.. list-table:: Supply and drop, make signoff of efbd7b1, L = 2
+.. list-table:: Supply and drop, make signoff of a7cfde8, L = 3
    :header-rows: 1
    :widths: 28 36 36
 
@@ -418,18 +414,19 @@ A die whose bumps lie otherwise must run the analysis again on its own feed.
      - 1.0%
      - 2.0%
    * - Static drop, VDD
-     - 0.24% (1.68 mV)
-     - 1.54% (10.8 mV, in tile r3_c2)
+     - 0.22% (1.51 mV)
+     - 1.96% (13.7 mV, in tile r0_c1)
    * - Static drop, VSS
-     - 0.29% (2.06 mV)
-     - 1.62% (11.4 mV, in tile r0_c1)
+     - 0.22% (1.54 mV)
+     - 2.006% (14.0 mV, in tile r1_c1), over the share
    * - Power, workload at TT
-     - 10.08 mW
-     - 208.7 mW, 201.0 mW of it in the tiles and SRAMs
+     - 14.99 mW
+     - 288.5 mW, 279.4 mW of it in the tiles and SRAMs
 
 The workload is the testbench's run of four back-to-back 256-column rounds with clk at 944 ps and
-cfg_clk at 4 ns, in func mode at TT. Four copies on the die thus draw about 835 mW in that
-workload.
+cfg_clk at 4 ns, in func mode at TT. Four copies on the die thus draw about 1.15 W in that
+workload. The top's VSS drop is over its share, so the block is not signed off at three lanes
+(``runs/make-signoff-three-lanes.rst``, section The static drop).
 
 
 Scan
@@ -438,7 +435,7 @@ Scan
 The top has 20 chains (specification, section Scan). A chain enters and leaves at the pins of
 the outline table above.
 
-.. list-table:: Scan chains, make signoff of efbd7b1, L = 2
+.. list-table:: Scan chains, make signoff of a7cfde8, L = 3
    :header-rows: 1
    :widths: 18 42 14 26
 
@@ -449,7 +446,7 @@ the outline table above.
    * - 0 to 15
      - chain 4r + c runs through chain c of the four tiles of row r, west to east
      - clk
-     - 4,856 to 4,860 each
+     - 5,880 each
    * - 16 to 18
      - the top's core flops
      - clk
@@ -459,7 +456,7 @@ the outline table above.
      - cfg_clk
      - 87
 
-The tile's four chains hold 1,214, 1,215, 1,215 and 1,215 flops. Every chain repeated its
+The tile's four chains hold 1,470 flops each. Every chain repeated its
 scan_in bits at scan_out after exactly its length in the run's gate-level shift test. No chain
 mixes clocks, and fourteen flops of the synchronisers are not scanned (specification, section
 Scan).
@@ -468,7 +465,7 @@ Scan).
 - test_mode holds the asynchronous clears of the reset synchronisers inactive, so scan controls
   the internal resets.
 - Both are 1 in shift mode and 0 in func mode.
-- Shift runs at 200 MHz on both clocks, so the longest chain of 4,860 flops loads in 24.3 us.
+- Shift runs at 200 MHz on both clocks, so the longest chain of 5,880 flops loads in 29.4 us.
 
 
 Hand-off views
@@ -482,8 +479,8 @@ views, and copies each level's files into a folder of its own:
 
 ``build/`` is ignored by git and may be a link to a cache folder. Nothing that make builds is
 committed, so every user builds the views from a checkout with the tools named in
-``tools/README.rst``. In the ``make signoff`` run of ``efbd7b1`` the hand-off was its first step
-and took about 11 minutes from an empty build folder on 8 threads.
+``tools/README.rst``. In the ``make signoff`` run of ``a7cfde8`` the hand-off was its first step
+and took about 8 minutes from an empty build folder on 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +500,7 @@ and took about 11 minutes from an empty build folder on 8 threads.
        because the user's own cells drive the ports.
    * - ``final.v``
      - The flow's routed netlist. It has no supply pins and lists the fill, decap and tap cells
-       too (1,794,409 in the top).
+       too (2,264,552 in the top).
    * - ``final.spef``
      - The flow's own extraction of the routed level, one set of RC rules for every corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
@@ -585,8 +582,8 @@ These were not run or not checked:
   scan_en = 0 only.
 - Flat timing at TT. It ran at SS and FF.
 - Any check of four copies together, or of the block in a die.
-- Any sign-off of the whole block at L = 3. The three-lane tile is signed off and the three-lane
-  top is laid out, but its sign-off is not complete (``README.rst``, Status).
+- A sign-off of the whole block at L = 3. The tile passes, and the top fails on its VSS drop and
+  leaves its mutants open (``README.rst``, Status).
 
-Both levels' hold margins are thin (+7.7 ps in the top, +6.0 ps in the tile, at FF), and the
-top's setup margin at the stream inputs is +13.2 ps at SS.
+The top's hold margin is thin (+8.1 ps at FF), as is the clock's margin to its latency limit
+(567.5 ps against 595 ps at SS).

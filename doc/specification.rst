@@ -928,7 +928,9 @@ latency, so insertion delay and skew are bounded in both modes at SS and FF.
 We split the latency as below, as late arrivals at SS with the OCV derate,
 the figures that flat timing reads. The tile outline at L = 3 lengthens every
 trunk segment by about a fifth against L = 2, where the trunk alone took 335
-to 362 ps and the block's flops came within 22 ps of the limit.
+to 362 ps. The trunk wires are resistive on M6 and M7 at their least width,
+which is all the router draws there, so the budget for the trunk is set from
+the routed three-lane top.
 
 .. list-table::
    :header-rows: 1
@@ -938,24 +940,27 @@ to 362 ps and the block's flops came within 22 ps of the limit.
      - Budget
      - How it is built
    * - clk port to the tile clock pins
-     - 320 ps
+     - 340 ps
      - Six SLVT BUFx24 trunk stages (root, riser, middle, arm, column,
        tap) on M6 and M7 at the default width, routed ahead of other nets
    * - Tile clock pin to the tile's flops
      - 215 ps
-     - The tile's own tree, 177 to 209 ps in the routed three-lane tile
+     - The tile's own tree, 171.5 to 204.7 ps in the routed three-lane tile
    * - clk port to the tile's flops
-     - 535 ps
+     - 555 ps
      -
    * - clk port to the strip and channel registers
      - the tiles' mean, within 40 ps
-     - Register trees of SLVT buffers, rooted beside each tap and driven
-       from the column stage, then delay stages until each group's mean
-       meets the latest group's
+     - Register trees and gate nets of SLVT buffers, rooted beside each
+       tap and driven from the column stage, then delay stages until each
+       group's mean meets the latest group's
    * - Left to the 595 ps limit
-     - 60 ps
+     - 40 ps
      - Spread within the groups, and flat timing against the flow's
        estimate
+
+In the routed three-lane top of commit ``a7cfde8`` the tile pins sat at 315.8
+to 339.5 ps and the block's flops at 487.2 to 567.5 ps.
 
 The block's skew is then the tile's own spread (about 35 ps), the spread of
 the tile pins (about 30 ps) and the registers' spread around the tiles' mean.
