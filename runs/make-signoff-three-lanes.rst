@@ -137,8 +137,10 @@ A second trial kept the straps at 0.288 um and set them every 2.7 um instead of 
 vias onto the tiles' pins doubled (33,711, with 52 dropped at the north edge of tile row 3), and
 the top routed with no violation at +44.7 ps of setup and +10.0 ps of hold in the flow. Its
 floorplan and early checks passed (``make jsa-check jsa-early``). Its power and IR checks, run
-alone, counted the tiles with no power, because that build folder held no sign-off run of the
-tile (49 mW in all against 288.5 mW), so their 0.99% is void too. This change is not committed:
+alone, counted the tiles with no power (49 mW in all against 288.5 mW), and did so again with
+the tile's sign-off output copied into that build folder, so their 0.99% is void too. The whole
+run reads each tile at the 14.99 mW of the tile's own run; a partial run that also holds the
+macros check is the next thing to try. This change is not committed:
 it waits for a power and IR check with the tile's run beside it, and then a whole sign-off.
 
 What this run does not show
