@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 include mk/flow.mk
 include mk/own_checks.mk
 
-.PHONY: all ci model cases bench mutants formal formal-mutants lock signoff signoff-tile signoff-top
+.PHONY: all ci ci-lane model cases bench mutants mutants-tile mutants-top formal formal-mutants lock signoff signoff-tile signoff-top
 
 all: bench flow-ci
 
@@ -23,8 +23,12 @@ bench:
 	signoff run signoff/jsa_tile.toml --only lock,design,bench --out build/signoff/jsa_tile.bench
 	signoff run signoff/jsa.toml --only lock,design,bench --out build/signoff/jsa.bench
 
-mutants:
+mutants: mutants-tile mutants-top
+
+mutants-tile:
 	signoff run signoff/jsa_tile.toml --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/jsa_tile.mutants
+
+mutants-top:
 	signoff run signoff/jsa.toml --only mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/jsa.mutants
 
 # FOLD PROOF
@@ -57,18 +61,34 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, and the last line counts them.
-CI_STEPS = model bench mutants formal flow-ci
+# Two lanes side by side: the top's mutants (8 jobs) in one, the other steps in turn in the other
+# (the flow at 8 threads, the tile's mutants at 6 jobs). Every step runs even after a failure; its
+# output goes to build/ci/STEP.log and is printed when both lanes end, and the last line counts the
+# steps.
+CI_LANE_A = mutants-top
+CI_LANE_B = model formal bench mutants-tile flow-ci
+CI_STEPS = $(CI_LANE_B) $(CI_LANE_A)
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf build/ci; mkdir -p build/ci; \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_LANE_A)" & \
+	$(MAKE) --no-print-directory ci-lane STEPS="$(CI_LANE_B)" SIGNOFF_JOBS=6 & \
+	wait; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  echo "== make $$step"; cat build/ci/$$step.log; \
+	  if [ "$$(cat build/ci/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: make $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-lane:
+	@for step in $(STEPS); do \
+	  echo "$$(date -u +%H:%M:%S) start $$step"; \
+	  $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; status=$$?; \
+	  echo $$status > build/ci/$$step.status; \
+	  echo "$$(date -u +%H:%M:%S) end $$step, exit $$status"; \
+	done
 
 # OWN SIGN-OFF CHECKS
 # The checks that the sign-off command leaves to the project, on both levels' sign-off outputs.
