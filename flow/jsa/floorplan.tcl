@@ -306,7 +306,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # M1 and M2 rails, joined by M5 straps between the macros as in the tiles, M6 and M7 straps over
 # the whole die and M8 and M9 as the mesh. The tiles' M5 pins join the M6 straps, and M5 straps
 # over each SRAM join its M4 supply pins. The cut pitches keep the V6 and V8 arrays apart enough
-# for the kit's spacing rules.
+# for the kit's spacing rules. The M6 straps stand every 2.7 um, so each of the tiles' M5 pins
+# takes a via twice as often: with straps every 5.4 um the top's drop on VSS was 2.006%, worst on
+# a tile's M5 pin midway between two M6 straps. Wider M6 straps lose their vias onto the tiles'
+# pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -315,7 +318,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
