@@ -9,10 +9,10 @@ of ``jsa``, each placed whole with its tiles inside, and each reached only throu
 ``interface.rst`` (section Ports of jsa).
 
 Every figure measured on a layout in these notes describes the three-lane layouts built by one
-``make signoff`` run from a clean checkout of commit ``a7cfde8``
-(``runs/make-signoff-three-lanes.rst``). In that run the tile is signed off and the top is not:
-the top's static drop on VSS is 2.006% against its 2.0% share, and its mutants miss their bar by
-one. Each table of measured figures names the run in its title.
+``make signoff`` run from a clean checkout of commit ``2b6340f``
+(``runs/make-signoff-denser-grid.rst``). In that run the tile is signed off and the top is open:
+every check of the top passes but its mutants, which miss their bar by one and stand on a
+'tool:' row of ``signoff/pending``. Each table of measured figures names the run in its title.
 
 The figures of that run come from three places in its build folder:
 
@@ -31,7 +31,7 @@ Outline and pins
 Outlines
 --------
 
-.. list-table:: Outlines, make signoff of a7cfde8, L = 3
+.. list-table:: Outlines, make signoff of 2b6340f, L = 3
    :header-rows: 1
    :widths: 20 40 40
 
@@ -58,7 +58,7 @@ Pins of jsa
 Every signal pin is 0.24 um deep and as wide as its layer's least width. Positions are measured
 from the lower left corner of the outline.
 
-.. list-table:: Pins of jsa, make signoff of a7cfde8, L = 3
+.. list-table:: Pins of jsa, make signoff of 2b6340f, L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -121,7 +121,7 @@ Pins of jsa_tile
 The tile is placed only by the top, and its pins are listed here for completeness. Each bit of
 op_data and res_data is level with the band of its bit (specification, section Floorplan, Tile).
 
-.. list-table:: Pins of jsa_tile, make signoff of a7cfde8, L = 3
+.. list-table:: Pins of jsa_tile, make signoff of 2b6340f, L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -182,7 +182,7 @@ tile clock pins, and the strips' register trees and clock gates are balanced to 
 fabric balance their trees to the block's latency (specification, section Clock latency and
 skew), which the flat timing of both levels measures from the clk port to every flop.
 
-.. list-table:: Clock latency from the port, make signoff of a7cfde8, L = 3, flat timing
+.. list-table:: Clock latency from the port, make signoff of 2b6340f, L = 3, flat timing
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
@@ -194,28 +194,28 @@ skew), which the flat timing of both levels measures from the clk port to every 
      - shift FF
    * - clk port to flop
      - 595 ps
-     - 487.2 to 567.5 ps
-     - 487.2 to 567.5 ps
-     - 336.2 to 418.5 ps
-     - 336.2 to 418.5 ps
+     - 511.4 to 587.8 ps
+     - 511.4 to 587.8 ps
+     - 356.8 to 428.6 ps
+     - 356.8 to 428.6 ps
    * - Skew across the block
      - 100 ps
-     - 80.2 ps
-     - 80.2 ps
-     - 82.3 ps
-     - 82.3 ps
+     - 76.4 ps
+     - 76.4 ps
+     - 71.8 ps
+     - 71.8 ps
    * - clk port to tile clk pins
      -
-     - 315.8 to 339.5 ps
-     - 315.8 to 339.5 ps
-     - 234.6 to 263.5 ps
-     - 234.6 to 263.5 ps
+     - 339.4 to 363.9 ps
+     - 339.4 to 363.9 ps
+     - 252.7 to 276.3 ps
+     - 252.7 to 276.3 ps
    * - Tile clk pin to flop
      - 350 ps
-     - 171.5 to 204.7 ps
-     - 171.5 to 204.7 ps
-     - 101.5 to 122.9 ps
-     - 101.5 to 122.9 ps
+     - 171.2 to 212.5 ps
+     - 171.2 to 212.5 ps
+     - 101.5 to 124.6 ps
+     - 101.5 to 124.6 ps
    * - Skew within a tile
      - 80 ps
      - 31.1 ps
@@ -226,8 +226,8 @@ skew), which the flat timing of both levels measures from the clk port to every 
      -
      - 72.0 to 73.4 ps
      - 72.0 to 73.4 ps
-     - 44.5 to 46.1 ps
-     - 44.5 to 46.1 ps
+     - 44.3 to 46.1 ps
+     - 44.3 to 46.1 ps
 
 Latency is the late arrival of the rising edge at a flop's clock pin with the SDC's derates,
 over 100,917 clk flops and 94 cfg_clk flops (``runs/own-checks.rst``, section Definitions). The
@@ -237,7 +237,7 @@ figures are read from the run's logs.
 The sign-off command also reports the mean arrival at the top's port registers, which the
 specification names as the reference of the port budgets (next section):
 
-.. list-table:: Mean arrival at the port registers, make signoff of a7cfde8, L = 3, sign-off
+.. list-table:: Mean arrival at the port registers, make signoff of 2b6340f, L = 3, sign-off
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -246,13 +246,13 @@ specification names as the reference of the port budgets (next section):
      - TT
      - FF
    * - clk, 530 port registers
-     - 497.2 ps
-     - 406.4 ps
-     - 358.2 ps
+     - 518.5 ps
+     - 423.5 ps
+     - 372.8 ps
    * - Port skew, clk port registers (limit 47.2 ps in func)
-     - 14.3 ps
-     - 14.9 ps
-     - 15.7 ps
+     - 15.1 ps
+     - 16.1 ps
+     - 17.8 ps
    * - cfg_clk, 83 port registers
      - 67.3 ps
      - 50.9 ps
@@ -333,22 +333,22 @@ counted from every flop, the tiles' too, and the two-lane layout padded the core
 
 Timing at the ports:
 
-.. list-table:: Slack, make signoff of a7cfde8, L = 3
+.. list-table:: Slack, make signoff of 2b6340f, L = 3
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
      - Measured
    * - jsa setup, SS
-     - +29.3 ps (``u_reduce.group_sum[0]`` to ``u_reduce.total[31]``)
+     - +42.7 ps (``u_stream_in.round_columns[5]`` to the ce_in pin of heights SRAM 1)
    * - jsa hold, FF
      - +8.1 ps
    * - jsa_tile setup, SS, and hold, FF
      - +32.5 ps, +11.0 ps
    * - Flat setup, func SS, and hold, FF
-     - +29.3 ps, +8.1 ps
+     - +32.5 ps, +8.1 ps
    * - Flat, at the inputs, setup SS and hold FF
-     - +35.4 ps (``s_axis_tdata[20]``), +13.2 ps (``reg_wdata[28]``)
+     - +48.4 ps (``s_axis_tvalid``), +13.4 ps (``reg_wdata[28]``)
 
 Inside the top the tile's budgets are 600 ps on op\_*, rst_n and scan_in, and 650 ps on res\_*
 and scan_out, counted from the tile's own mean arrival (``signoff/jsa_tile.toml``).
@@ -400,7 +400,7 @@ The IR analysis of the top feeds each rail as the die is expected to feed it:
 
 A die whose bumps lie otherwise must run the analysis again on its own feed.
 
-.. list-table:: Supply and drop, make signoff of a7cfde8, L = 3
+.. list-table:: Supply and drop, make signoff of 2b6340f, L = 3
    :header-rows: 1
    :widths: 28 36 36
 
@@ -415,18 +415,19 @@ A die whose bumps lie otherwise must run the analysis again on its own feed.
      - 2.0%
    * - Static drop, VDD
      - 0.22% (1.51 mV)
-     - 1.96% (13.7 mV, in tile r0_c1)
+     - 1.26% (8.85 mV, in tile r0_c1)
    * - Static drop, VSS
      - 0.22% (1.54 mV)
-     - 2.006% (14.0 mV, in tile r1_c1), over the share
+     - 1.35% (9.42 mV, in tile r2_c1)
    * - Power, workload at TT
      - 14.99 mW
-     - 288.5 mW, 279.4 mW of it in the tiles and SRAMs
+     - 288.8 mW, 279.4 mW of it in the tiles and SRAMs
 
 The workload is the testbench's run of four back-to-back 256-column rounds with clk at 944 ps and
 cfg_clk at 4 ns, in func mode at TT. Four copies on the die thus draw about 1.15 W in that
-workload. The top's VSS drop is over its share, so the block is not signed off at three lanes
-(``runs/make-signoff-three-lanes.rst``, section The static drop).
+workload. The top's M6 straps stand every 2.7 um, twice as close as the tile's M5 pins, so that
+each pin takes a via every 2.7 um; with M6 every 5.4 um the top's VSS drop was 2.006%, over its
+share (``runs/make-signoff-denser-grid.rst``, section The change).
 
 
 Scan
@@ -435,7 +436,7 @@ Scan
 The top has 20 chains (specification, section Scan). A chain enters and leaves at the pins of
 the outline table above.
 
-.. list-table:: Scan chains, make signoff of a7cfde8, L = 3
+.. list-table:: Scan chains, make signoff of 2b6340f, L = 3
    :header-rows: 1
    :widths: 18 42 14 26
 
@@ -479,8 +480,8 @@ views, and copies each level's files into a folder of its own:
 
 ``build/`` is ignored by git and may be a link to a cache folder. Nothing that make builds is
 committed, so every user builds the views from a checkout with the tools named in
-``tools/README.rst``. In the ``make signoff`` run of ``a7cfde8`` the hand-off was its first step
-and took about 8 minutes from an empty build folder on 8 threads.
+``tools/README.rst``. In the ``make signoff`` run of ``2b6340f`` the hand-off was its first step
+and took about 7 minutes from an empty build folder on 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -582,8 +583,9 @@ These were not run or not checked:
   scan_en = 0 only.
 - Flat timing at TT. It ran at SS and FF.
 - Any check of four copies together, or of the block in a die.
-- A sign-off of the whole block at L = 3. The tile passes, and the top fails on its VSS drop and
-  leaves its mutants open (``README.rst``, Status).
+- A sign-off of the whole block at L = 3. The tile passes, and the top leaves its mutants open
+  on a 'tool:' row (``README.rst``, Status).
 
 The top's hold margin is thin (+8.1 ps at FF), as is the clock's margin to its latency limit
-(567.5 ps against 595 ps at SS).
+(587.8 ps against 595 ps at SS). The trunk reaches the tile pins up to 24 ps after the 340 ps
+that the specification budgets for it (section Clock latency and skew).

@@ -887,9 +887,13 @@ their drops add:
   of the strips.
 
 The tile has M1 and M2 rails on the cell rows and M5 straps (0.12 um wide at a
-5.4 um pitch), which are its supply pins. The top has an M8 and M9 mesh, M6
-and M7 straps that reach the tiles' M5 pins and the strips, and M5 straps
-over the SRAMs' M4 supply pins. Its own supply pins are on M9.
+5.4 um pitch), which are its supply pins. The top has an M8 and M9 mesh, M7
+straps every 10.8 um, M6 straps every 2.7 um that reach the tiles' M5 pins
+and the strips, and M5 straps over the SRAMs' M4 supply pins. Its own supply
+pins are on M9. The M6 straps stand twice as close as the tile's M5 pins so
+that each pin takes a via every 2.7 um: with M6 every 5.4 um the top's drop
+was 2.006% on VSS, worst on a tile pin midway between two M6 straps
+(``runs/make-signoff-denser-grid.rst``).
 The top is fed as the die feeds it, from bumps at a 50 um pitch for each rail,
 each bump a source on the M9 strap under it. For the analysis each
 fakeram_256x128 draws 2.0 mW and each fakeram7_256x32 0.7 mW, 12.8 mW for the
@@ -960,7 +964,12 @@ the routed three-lane top.
        estimate
 
 In the routed three-lane top of commit ``a7cfde8`` the tile pins sat at 315.8
-to 339.5 ps and the block's flops at 487.2 to 567.5 ps.
+to 339.5 ps and the block's flops at 487.2 to 567.5 ps. With the M6 supply
+straps every 2.7 um (commit ``2b6340f``) the tile pins sit at 339.4 to
+363.9 ps, up to 24 ps over the trunk's budget, and the block's flops at 511.4
+to 587.8 ps, 7.2 ps inside the limit (``runs/make-signoff-denser-grid.rst``,
+section Own checks). The trunk shares M6 with the denser straps; this budget
+is not met by that layout.
 
 The block's skew is then the tile's own spread (about 35 ps), the spread of
 the tile pins (about 30 ps) and the registers' spread around the tiles' mean.

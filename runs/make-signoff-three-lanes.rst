@@ -142,6 +142,8 @@ the tile's sign-off output copied into that build folder, so their 0.99% is void
 run reads each tile at the 14.99 mW of the tile's own run; a partial run that also holds the
 macros check is the next thing to try. This change is not committed:
 it waits for a power and IR check with the tile's run beside it, and then a whole sign-off.
+Commit ``30d8305`` later took the second trial, and a whole run judged it
+(``make-signoff-denser-grid.rst``).
 
 What this run does not show
 ---------------------------

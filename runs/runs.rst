@@ -44,6 +44,10 @@ gate nets, default width   jsa       669c103  place      +0.4       0         +2
 gate nets, default width   jsa       669c103  clock      -14.0      -116.8    +1.2         n/r     6,751
 gate nets, default width   jsa       669c103  groute     +2.1       0         +5.3         n/r     6,944
 gate nets, default width   jsa       669c103  final      +36.2      0         +10.0        0       7,028
+M6 straps every 2.7 um     jsa       2b6340f  place      +20.2      0         +26.9        n/r     6,954
+M6 straps every 2.7 um     jsa       2b6340f  clock      +4.2       0         +9.9         n/r     6,840
+M6 straps every 2.7 um     jsa       2b6340f  groute     -34.8      -34.8     -0.7         n/r     7,695
+M6 straps every 2.7 um     jsa       2b6340f  final      +44.7      0         +10.0        0       7,719
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 
 n/r: not run at that stage or not recorded. "(local)" is a run of the flow before it was first
@@ -61,12 +65,14 @@ committed. The records beside this table describe the runs that decided somethin
 - ``make-signoff.rst``: ``make signoff`` from a clean checkout, both levels and the own checks.
 - ``three-lane-layouts.rst``: the three-lane tile and top, their clock latency and sign-off.
 - ``make-signoff-three-lanes.rst``: ``make signoff`` from a clean checkout at three lanes.
+- ``make-signoff-denser-grid.rst``: the top's M6 straps every 2.7 um, the static drop and the
+  ``make signoff`` run that judged it; CI in two lanes.
 
 "(local)" rows of the three-lane top ran in a work tree of commit ``c728557`` with the clock and
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
 
 Pictures of the placed two-lane levels at commit ``0c54b58``: ``jsa_tile_place.png`` and
 ``jsa_place_small.png``. The routed three-lane tile built from commit ``d8bd54e``:
-``jsa_tile_route.png``. The routed three-lane top built from commit ``669c103``: ``jsa_route.png``
-and ``jsa_route_small.png``, with its power grid hidden and the clock trunk and gate nets in
-green. All are made by ``scripts/picture.tcl``.
+``jsa_tile_route.png``. The routed three-lane top built from commit ``2b6340f`` (the layout of the
+run in ``make-signoff-denser-grid.rst``): ``jsa_route.png`` and ``jsa_route_small.png``, with its
+power grid hidden and the clock trunk and gate nets in green. All are made by ``scripts/picture.tcl``.
