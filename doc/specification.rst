@@ -968,8 +968,9 @@ to 339.5 ps and the block's flops at 487.2 to 567.5 ps. With the M6 supply
 straps every 2.7 um (commit ``2b6340f``) the tile pins sit at 339.4 to
 363.9 ps, up to 24 ps over the trunk's budget, and the block's flops at 511.4
 to 587.8 ps, 7.2 ps inside the limit (``runs/make-signoff-denser-grid.rst``,
-section Own checks). The trunk shares M6 with the denser straps; this budget
-is not met by that layout.
+section Own checks). This budget is not met by that layout, and the cause of
+the later trunk is not found: a trial with the denser straps over the tiles
+only gave the same latency.
 
 The block's skew is then the tile's own spread (about 35 ps), the spread of
 the tile pins (about 30 ps) and the registers' spread around the tiles' mean.

@@ -192,10 +192,18 @@ The clock came out later than on the layout of ``a7cfde8``: the tiles' clk pins 
 363.9 ps at SS against 315.8 to 339.5 ps, and the latest flop at 587.8 ps against 567.5 ps,
 7.2 ps inside the limit of 595 ps. The trunk runs on M6 and M7, where the denser M6 straps now
 take twice the tracks. The specification's budget gives the trunk 340 ps to the tile pins, so
-the trunk is over its own budget by up to 24 ps while the block's latency still meets its limit;
-the tile's tree and the skew are within theirs. We did not rebuild the trunk in this run. A grid
-that is dense over the tiles only, and leaves the channels with M6 every 5.4 um, would keep the
-trunk's tracks; it was not tried.
+the trunk is over its own budget by up to 24 ps while the block's latency still meets its
+limit; the tile's tree and the skew are within theirs. We did not rebuild the trunk in this run.
+
+A trial after this run, in a work tree of ``8da7b22``, kept the core grid's M6 at 5.4 um and gave
+each row of tiles a macro grid of its own with M6 every 2.7 um over the tiles only (26,981 V5
+cuts in the floorplan, against 33,710 with the committed grid and 16,841 before), and ran the
+top's flow to GDS at 4 threads. The flow's own report put the latest top flop 571.7 ps and tile
+r2_c0's clk pin 300.2 ps after the clk port, against 573.9 and 297.5 ps for the committed grid
+and 552.7 and 272.9 ps on the layout of ``a7cfde8``; setup came out at +17.1 ps and the top's
+cell area at 7,732 um2. Keeping the channels' M6 as it was did not bring the latency back, so
+the tracks that the straps take in the channels are not the cause. The trial's IR was not run, and nothing
+of it is committed; the cause of the later trunk is not found.
 
 What this run does not show
 ---------------------------
