@@ -70,3 +70,10 @@ max = 60000                    # about 30,000 cycles per 256-column round at 2 l
 figure = "bench_lanes"
 min = 1
 max = 3                        # the accepted lane counts
+
+# OUTLINE
+# Sixteen tile outlines in a 4 x 4 array with channels of at most 10 um, the west strip (SRAMs,
+# control, stream in) and the east strip (stream out): 412.614 x 606.42 um (250,217 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 250500

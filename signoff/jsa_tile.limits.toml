@@ -21,3 +21,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0                # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.15]
+
+# OUTLINE
+# The tile's die at 58% utilization, about twice as tall as wide: 68.904 x 136.08 um (9,376.5 um2)
+# at three lanes. The top's floorplan steps this outline sixteen times, so it may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 9400
