@@ -745,13 +745,35 @@ about 4,860, which takes about 24 us to load at 200 MHz.
 Floorplan
 =========
 
+Outline limits
+--------------
+
+Each level's die area is held to a limit, which the sign-off reads as the
+goal die_area_um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Outline at L = 3
+   * - jsa_tile
+     - 9,400 um2
+     - 68.904 x 136.08 um, 9,376.5 um2
+   * - jsa
+     - 250,500 um2
+     - 412.614 x 606.42 um, 250,217 um2
+
+The top steps the tile outline sixteen times, so the tile may not grow past its
+limit without a new top floorplan.
+
 Tile
 ----
 
 The tile outline is computed at run time from the synthesised cell area, plus
 the growth of the flops into scan flops and the tap cells, at 58% utilization
 and twice as tall as wide. At L = 3 the die is 68.904 x 136.08 um (width x
-height, 9,376.4 um2), with a core of 66.74 x 133.92 um. At L = 2 it was
+height, 9,376.5 um2), with a core of 66.74 x 133.92 um. At L = 2 it was
 56.862 x 111.78 um.
 
 Every signal pin is on M4. The operand bus, rst_n, scan_en, test_mode and
