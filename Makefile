@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 include mk/flow.mk
 include mk/own_checks.mk
@@ -42,13 +43,13 @@ formal-mutants:
 # SIGN-OFF
 # Each level is built to GDS and its views, then signed off; the top needs the tile's run. make
 # signoff goes on past a failed level, runs the own checks on what the runs left, and ends with
-# each level's verdict.
+# each level's verdict. SIGNOFF_FLAGS=--release signs off both levels against the release bars.
 signoff-tile: jsa_tile-gds jsa_tile-views
-	signoff run signoff/jsa_tile.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-jsa_tile.log; \
+	signoff run signoff/jsa_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-jsa_tile.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 signoff-top: jsa-gds jsa-bumps jsa-views
-	signoff run signoff/jsa.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff-jsa.log; \
+	signoff run signoff/jsa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff-jsa.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
 signoff:
