@@ -62,11 +62,11 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: the top's mutants (8 jobs) in one, the other steps in turn in the other
-# (the flow at 8 threads, the tile's mutants at 6 jobs). Every step runs even after a failure; its
-# output goes to build/ci/STEP.log and is printed when both lanes end, and the last line counts the
-# steps.
-CI_LANE_A = mutants-top
+# Two lanes side by side: the top's mutants (8 jobs) and the own proofs of its survivors in one,
+# the other steps in turn in the other (the flow at 8 threads, the tile's mutants at 6 jobs). Every
+# step runs even after a failure; its output goes to build/ci/STEP.log and is printed when both
+# lanes end, and the last line counts the steps.
+CI_LANE_A = mutants-top formal-mutants
 CI_LANE_B = model formal bench mutants-tile flow-ci
 CI_STEPS = $(CI_LANE_B) $(CI_LANE_A)
 
