@@ -67,6 +67,8 @@ committed. The records beside this table describe the runs that decided somethin
 - ``make-signoff-three-lanes.rst``: ``make signoff`` from a clean checkout at three lanes.
 - ``make-signoff-denser-grid.rst``: the top's M6 straps every 2.7 um, the static drop and the
   ``make signoff`` run that judged it; CI in two lanes.
+- ``top-mutants-patience.rst``: the mutants' proofs, the patience tried at both levels and the
+  own proof of mutant 2.
 
 "(local)" rows of the three-lane top ran in a work tree of commit ``c728557`` with the clock and
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.

@@ -1,6 +1,14 @@
 include = ["signoff/jsa.limits.toml", "signoff/jsa.power.toml"]
 design = "design.json"
 
+# The mutants' equivalence proofs run on a 20 s CPU budget, and on the top every one was cut short
+# before it printed a line (make signoff of 2b6340f). The same proof of the top against itself, the
+# easiest case, took 1,046 s of CPU: 47 s to read, hash and build the miter, 78 s of latch
+# correspondence, 517 s of register correspondence and 367 s for the last proof. Sixty times the
+# budget covers that. Version 1.6d still ran every proof under the 20 s limit at this setting
+# (runs/top-mutants-patience.rst).
+patience = 60
+
 [vars]
 top_build = "build/jsa"                 # -D top_build=FOLDER signs off a layout built elsewhere
 

@@ -1,6 +1,12 @@
 include = "signoff/jsa_tile.limits.toml"
 design = "designs/jsa_tile.json"
 
+# The mutants' equivalence proofs run on a 20 s CPU budget. The proof of mutant 20 finished in
+# 19 s in the make signoff run of 2b6340f and was cut short in that of a7cfde8, so the tile read
+# 28 and 27 of 30 with the same RTL and testbench. Three times the budget gives it room. Version
+# 1.6d still ran every proof under the 20 s limit at this setting (runs/top-mutants-patience.rst).
+patience = 3
+
 [files]
 synth = "build/jsa_tile/synth.v"
 def = "build/jsa_tile/final.def"
