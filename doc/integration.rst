@@ -8,11 +8,15 @@ SRAMs and sixteen copies of the hardened walk tile, ``jsa_tile``, and runs its c
 of ``jsa``, each placed whole with its tiles inside, and each reached only through the ports of
 ``interface.rst`` (section Ports of jsa).
 
-Every figure measured on a layout in these notes describes the three-lane layouts built by one
-``make signoff`` run from a clean checkout of commit ``2b6340f``
-(``runs/make-signoff-denser-grid.rst``). In that run the tile is signed off and the top is open:
-every check of the top passes but its mutants, which miss their bar by one and stand on a
-'tool:' row of ``signoff/pending``. Each table of measured figures names the run in its title.
+Every figure measured on a layout in these notes describes the three-lane layouts of release 1.0,
+built by one ``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of commit
+``f947f72`` (``runs/release-1.0.rst``). That run rebuilt the layouts of commit ``2b6340f`` to the
+byte. Its reports, own checks and views equal those of the ``make signoff`` run of ``2b6340f``
+(``runs/make-signoff-denser-grid.rst``), but for the tile's mutants and the date records of the
+GDS files. In that run the tile is
+signed off and the top is not: every check of the top passes but its mutants, which miss their
+bar by one and stand on a 'tool:' row of ``signoff/pending``. Each table of measured figures
+names the run in its title.
 
 The figures of that run come from three places in its build folder:
 
@@ -31,7 +35,7 @@ Outline and pins
 Outlines
 --------
 
-.. list-table:: Outlines, make signoff of 2b6340f, L = 3
+.. list-table:: Outlines, release 1.0 (f947f72), L = 3
    :header-rows: 1
    :widths: 20 40 40
 
@@ -58,7 +62,7 @@ Pins of jsa
 Every signal pin is 0.24 um deep and as wide as its layer's least width. Positions are measured
 from the lower left corner of the outline.
 
-.. list-table:: Pins of jsa, make signoff of 2b6340f, L = 3
+.. list-table:: Pins of jsa, release 1.0 (f947f72), L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -121,7 +125,7 @@ Pins of jsa_tile
 The tile is placed only by the top, and its pins are listed here for completeness. Each bit of
 op_data and res_data is level with the band of its bit (specification, section Floorplan, Tile).
 
-.. list-table:: Pins of jsa_tile, make signoff of 2b6340f, L = 3
+.. list-table:: Pins of jsa_tile, release 1.0 (f947f72), L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -182,7 +186,7 @@ tile clock pins, and the strips' register trees and clock gates are balanced to 
 fabric balance their trees to the block's latency (specification, section Clock latency and
 skew), which the flat timing of both levels measures from the clk port to every flop.
 
-.. list-table:: Clock latency from the port, make signoff of 2b6340f, L = 3, flat timing
+.. list-table:: Clock latency from the port, release 1.0 (f947f72), L = 3, flat timing
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
@@ -237,7 +241,7 @@ figures are read from the run's logs.
 The sign-off command also reports the mean arrival at the top's port registers, which the
 specification names as the reference of the port budgets (next section):
 
-.. list-table:: Mean arrival at the port registers, make signoff of 2b6340f, L = 3, sign-off
+.. list-table:: Mean arrival at the port registers, release 1.0 (f947f72), L = 3, sign-off
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -333,7 +337,7 @@ counted from every flop, the tiles' too, and the two-lane layout padded the core
 
 Timing at the ports:
 
-.. list-table:: Slack, make signoff of 2b6340f, L = 3
+.. list-table:: Slack, release 1.0 (f947f72), L = 3
    :header-rows: 1
    :widths: 44 56
 
@@ -400,7 +404,7 @@ The IR analysis of the top feeds each rail as the die is expected to feed it:
 
 A die whose bumps lie otherwise must run the analysis again on its own feed.
 
-.. list-table:: Supply and drop, make signoff of 2b6340f, L = 3
+.. list-table:: Supply and drop, release 1.0 (f947f72), L = 3
    :header-rows: 1
    :widths: 28 36 36
 
@@ -436,7 +440,7 @@ Scan
 The top has 20 chains (specification, section Scan). A chain enters and leaves at the pins of
 the outline table above.
 
-.. list-table:: Scan chains, make signoff of 2b6340f, L = 3
+.. list-table:: Scan chains, release 1.0 (f947f72), L = 3
    :header-rows: 1
    :widths: 18 42 14 26
 
@@ -480,8 +484,8 @@ views, and copies each level's files into a folder of its own:
 
 ``build/`` is ignored by git and may be a link to a cache folder. Nothing that make builds is
 committed, so every user builds the views from a checkout with the tools named in
-``tools/README.rst``. In the ``make signoff`` run of ``2b6340f`` the hand-off was its first step
-and took about 7 minutes from an empty build folder on 8 threads.
+``tools/README.rst``. In the release run of ``f947f72`` the hand-off was its first step and took
+11 minutes from an empty build folder on 8 threads, beside a CI run.
 
 .. list-table::
    :header-rows: 1

@@ -69,6 +69,7 @@ committed. The records beside this table describe the runs that decided somethin
   ``make signoff`` run that judged it; CI in two lanes.
 - ``top-mutants-patience.rst``: the mutants' proofs, the patience tried at both levels and the
   own proof of mutant 2.
+- ``release-1.0.rst``: the release run of ``f947f72``, its verdicts, figures and open item.
 
 "(local)" rows of the three-lane top ran in a work tree of commit ``c728557`` with the clock and
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
