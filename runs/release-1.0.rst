@@ -118,6 +118,18 @@ From each level's ``report.json`` and the own checks of this run. Times at SS un
      - n/a
      - 511.4 to 587.8 ps SS, skew 76.4 ps SS, 71.8 ps FF (limit 100 ps)
 
+Items of the top's report (``build/signoff/jsa/report.json``), as written there::
+
+   slack setup/func/SS   0.042666 ns (at least 0), u_stream_in.round_columns[5]$_DFFE_PP_/QN to u_heights_sram_1.u_macro/ce_in
+   slack hold/func/FF    0.008054 ns (at least 0), u_operand_bus.g_column[0].data[112]$_DFF_P_/QN to u_operand_bus.launch_data[63]$_DFF_P_/SI
+   ir drop/VDD           1.2639 % (at most 2), 8.85 mV at u_tile_r0_c1 (194.676, 91.8)
+   ir drop/VSS           1.346 % (at most 2), 9.42 mV at u_tile_r2_c1 (194.484, 381.24)
+   goals die_area_um2    2.5022e+05 (at most 2.505e+05)
+
+and of the tile's::
+
+   goals die_area_um2    9376.5 (at most 9400)
+
 Both die_area_um2 goals are met (goals: 1 of 1 items at the tile, 4 of 4 at the top). The
 tile's mutants read 27 of 30 here and 28 in the run of ``2b6340f``. Mutant 20's proof is cut at
 the command's 20 s limit in some runs and not in others (``top-mutants-patience.rst``), and both
