@@ -47,7 +47,7 @@ $(OWN_DIR)/cells/asap7_cells.v: $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
 # the sessions run again only when the content of an input changes. The inputs are hashed, never
 # named as prerequisites, so that no make rule of the flow is started from here.
 OWN_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-OWN_FLAT_INPUTS := scripts/flat_timing.tcl constraints/jsa.sdc $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) \
+OWN_FLAT_INPUTS := scripts/flat_read.tcl scripts/flat_timing.tcl constraints/jsa.sdc $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) \
   $(OWN_TILE_SPEF_SS) $(OWN_TILE_SPEF_FF) $(OWN_TOP_SPEF_SS) $(OWN_TOP_SPEF_FF)
 
 $(OWN_DIR)/flat/inputs: FORCE
