@@ -196,10 +196,11 @@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def &: $(TOP_BUILD)/route.inputs
 # TOP ECO
 # Scripted changes on the routed top, then fill and the final database, netlist and parasitics.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.def $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
-    flow/jsa/eco.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/repair.tcl FORCE
+    flow/jsa/eco.tcl flow/jsa/regroup.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/repair.tcl FORCE
 	$(hash_inputs)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/eco.inputs
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+    $(TOP_BUILD)/sram_clock_sites.txt &: $(TOP_BUILD)/eco.inputs
 	$(call layout,flow/jsa/eco.tcl,$(TOP_BUILD),$(TOP_BUILD)/eco.log,TILE_VIEWS=$(TILE_VIEWS) CORNERS="SS FF")
 
 # TOP GDS

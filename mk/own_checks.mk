@@ -17,10 +17,11 @@ OWN_TOP_SPEF_FF ?= $(OWN_TOP_OUT)/parasitics/FF.spef
 OWN_TILE_CHAINS ?= build/jsa_tile/scan_chains.txt
 OWN_TOP_CHAINS ?= build/jsa/scan_chains.txt
 OWN_SLICE_SITES ?= build/jsa_tile/slice_sites.txt
+OWN_SRAM_CLOCK_SITES ?= build/jsa/sram_clock_sites.txt
 OWN_SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v
 OWN_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-OWN_CHECKS := flat_timing clock_tree cell_share slices scan_shift four_state
+OWN_CHECKS := flat_timing clock_tree cell_share slices sram_clock scan_shift four_state
 
 # $(1) log, $(2) the line that only a pass prints
 define own_verdict
@@ -104,6 +105,17 @@ own-slices:
 	  scripts/check_slices.tcl > $(OWN_DIR)/slices.log 2>&1; status=$$?; \
 	  grep -E '^(sliced|FAIL|SLICE)|ERROR' $(OWN_DIR)/slices.log | head -25; \
 	  test $$status -eq 0 && grep -q 'SLICE CHECK PASSED' $(OWN_DIR)/slices.log
+
+# SRAM CLOCK
+# The ECO puts each SRAM's clock buffer at the driver of its leaf net, and legalization may move
+# it up to 10 um from there.
+own-sram_clock:
+	@mkdir -p $(OWN_DIR)
+	@$(CHECK_ENV) CHECK_DEF=$(OWN_TOP_DEF) CHECK_SITES=$(OWN_SRAM_CLOCK_SITES) CHECK_LEFS="$(TOP_LEFS)" \
+	  CHECK_LIMIT=10 CHECK_NOUN="SRAM clock buffers" CHECK_TITLE="SRAM CLOCK" openroad -exit -no_init -threads 1 \
+	  scripts/check_slices.tcl > $(OWN_DIR)/sram_clock.log 2>&1; status=$$?; \
+	  grep -E '^(SRAM|FAIL)|ERROR' $(OWN_DIR)/sram_clock.log | head -25; \
+	  test $$status -eq 0 && grep -q 'SRAM CLOCK CHECK PASSED' $(OWN_DIR)/sram_clock.log
 
 # SCAN SHIFT
 OWN_SCAN := $(OWN_DIR)/scan

@@ -256,6 +256,15 @@ Each check was given a bad input once:
    * - slices
      - a line that is no site
      - ``FAIL line not understood: garbled line here now``
+   * - sram_clock
+     - the routed top's DEF with ``sram_clock_356441`` moved 20 um east
+     - ``FAIL sram_clock_356441 19.88 um``, ``SRAM CLOCK CHECK FAILED: 1 of 9 buffers``
+   * - sram_clock
+     - an empty sites file
+     - ``SRAM CLOCK CHECK FAILED: 0 of 0 buffers``
+   * - sram_clock
+     - a site for ``sram_clock_9``, which the DEF does not contain
+     - ``FAIL sram_clock_9 missing``, ``SRAM CLOCK CHECK FAILED: 1 of 10 buffers``
    * - scan_shift
      - the routed tile with flop 11 of chain 2 taking flop 10's scan input, so that flop 10 is
        skipped

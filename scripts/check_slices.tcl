@@ -1,11 +1,24 @@
 # INPUTS
-# A placed or routed DEF and the sites that the slice script wrote.
+# A placed or routed DEF and the sites that the slice script wrote. The top's SRAM clock buffers
+# are checked against their own sites with another limit, noun and title, and the top's macro LEFs.
 set limit 1.5                           ;# um between a sliced register and its site
+set noun "sliced registers"
+set title SLICE
+if {[info exists ::env(CHECK_LIMIT)]} { set limit $::env(CHECK_LIMIT) }
+if {[info exists ::env(CHECK_NOUN)]} { set noun $::env(CHECK_NOUN) }
+if {[info exists ::env(CHECK_TITLE)]} { set title $::env(CHECK_TITLE) }
+if {![string is double -strict $limit]} {
+  puts "$title CHECK FAILED: limit $limit is no number"
+  exit 1
+}
 set platform_dir $::env(PLATFORM_DIR)
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists ::env(CHECK_LEFS)]} {
+  foreach lef $::env(CHECK_LEFS) { read_lef $lef }
 }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
@@ -40,10 +53,10 @@ foreach line [split [read $sites] "\n"] {
 }
 close $sites
 
-puts [format "sliced registers %d, furthest %.3f um from its site" $count $worst]
+puts [format "%s %d, furthest %.3f um from its site" $noun $count $worst]
 foreach line [lrange $far 0 19] { puts "FAIL $line" }
 if {$count == 0 || [llength $far]} {
-  puts "SLICE CHECK FAILED: [expr {[llength $far] - $unread}] of $count registers, $unread lines not understood"
+  puts "$title CHECK FAILED: [expr {[llength $far] - $unread}] of $count [lindex $noun end], $unread lines not understood"
   exit 1
 }
-puts "SLICE CHECK PASSED"
+puts "$title CHECK PASSED"

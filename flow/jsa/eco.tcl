@@ -1,6 +1,7 @@
 source flow/jsa/setup.tcl
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
+source flow/jsa/regroup.tcl
 
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
@@ -58,8 +59,14 @@ if {[llength $bare]} {
 # SRAM CLOCK BUFFERS
 # An SRAM's clock pin loads 25 fF, and hung on a register's leaf net it slowed that net's clock
 # edge to 161 ps at TT, where the limit is 60. Each SRAM gets a buffer of its own beside the leaf
-# net's driver.
+# net's driver. Its planned site, the driver's location, goes to sram_clock_sites.txt for the check
+# on the final DEF.
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 set buffer_cell [get_lib_cells */BUFx8_ASAP7_75t_L]
+set sites [open $build_dir/sram_clock_sites.txt w]
 set index 0
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -70,16 +77,23 @@ foreach inst [$block getInsts] {
   }
   if {$driver eq ""} { error "the clock net of [$inst getName] has no driver" }
   lassign [$driver getLocation] x y
+  set site [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin "[$inst getName]/clk"] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name sram_clock_$index -net_name sram_clock_$index]
+    -location $site -buffer_name sram_clock_$index -net_name sram_clock_$index]
   set new [$block findInst [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]]
   [[$new findITerm Y] getNet] setSigType CLOCK
+  puts $sites [list [$new getName] {*}$site]
   lappend changed $new
   incr index
 }
+close $sites
 puts "eco: $index SRAM clock pins got a buffer of their own"
+
+# The drivers stand in the west strip's regions, which legalization keeps free of ungrouped cells,
+# so each new buffer takes the group of the region in which it stands. Every other cell keeps its
+# group.
+regroup $existing
 
 # Only the placed cells are locked and released again, so that taps and blocks keep their own
 # status and no later legalization moves them.
