@@ -158,3 +158,32 @@ $(OWN_FOUR)/top.log: $(OWN_DIR)/cells/asap7_cells.v tb/four_state_tb.sv FORCE
 own-four_state: $(OWN_FOUR)/tile.log $(OWN_FOUR)/top.log
 
 .PHONY: own-flat $(OWN_CHECKS:%=own-%)
+
+# CLOCK TRACE
+# Not a check: the latest flop's clock path, every tile pin and each trunk group of the routed top,
+# with the tiles as their timing view, and the path's wires from the DEF and parasitics. The
+# buffers that global route added are traced from the clock stage's DEF.
+OWN_TRACE := $(OWN_DIR)/trace
+
+# $(1) corner
+define own_trace_corner
+	@SIGNOFF_MODE=func FLAT_CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TILE_LIB=$(TILE_VIEWS)/jsa_tile_$(1).lib \
+	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF_$(1)) TRACE_GROUPS="$(TRACE_GROUPS)" \
+	  FLAT_REPORTS=$(OWN_TRACE) TRACE_REPORTS=$(OWN_TRACE) sta -no_init -exit -threads 1 scripts/clock_trace.tcl \
+	  > $(OWN_TRACE)/func_$(1).log 2>&1 || { tail -3 $(OWN_TRACE)/func_$(1).log; exit 1; }
+endef
+
+own-trace:
+	@mkdir -p $(OWN_TRACE)
+	$(call own_trace_corner,SS)
+	$(call own_trace_corner,FF)
+	@grep -h '^trace' $(OWN_TRACE)/func_SS.log $(OWN_TRACE)/func_FF.log | grep -v 'clk pin'
+	@python3 scripts/clock_wires.py $(OWN_TRACE)/latest_top_func_SS.rpt $(OWN_TOP_DEF) $(OWN_TOP_SPEF_SS) > $(OWN_TRACE)/latest_top_wires.md
+	@python3 scripts/clock_wires.py $(OWN_TRACE)/latest_pin_func_SS.rpt $(OWN_TOP_DEF) $(OWN_TOP_SPEF_SS) > $(OWN_TRACE)/latest_pin_wires.md
+
+own-new-buffers:
+	@mkdir -p $(OWN_TRACE)
+	$(call layout,scripts/new_buffers.tcl,$(TOP_BUILD),$(OWN_TRACE)/new_buffers.log,BUFFERS_BEFORE=$(TOP_BUILD)/clock.def BUFFERS_AFTER=$(TOP_BUILD)/groute.odb)
+	@grep -A12 '^new buffers' $(OWN_TRACE)/new_buffers.log
+
+.PHONY: own-trace own-new-buffers
