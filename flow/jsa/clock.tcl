@@ -113,6 +113,25 @@ foreach iterm $sinks {
     $iterm connect $register_net
   }
 }
+
+# A tap or register root that took no sink goes, so that it loads no column. In release 1.0 the
+# east column drove two taps with no tile beside them.
+set kept {}
+foreach tap $taps {
+  set entry {}
+  foreach net [lrange $tap 2 3] {
+    if {[llength [$net getITerms]] > 1} { lappend entry $net; continue }
+    set name [[[lindex [$net getITerms] 0] getInst] getName]
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $net
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $name]
+    lappend entry NULL
+    puts "clock: $name drove nothing and was removed"
+  }
+  lappend kept [lreplace $tap 2 3 {*}$entry]
+}
+set taps $kept
+
 global_connect
 regroup $fenced
 detailed_placement
@@ -122,6 +141,12 @@ detailed_placement
 # have to be as wide, yet the clock stage's estimate priced the rule: in the layout of d8bd54e the
 # register trees' flops came 50 to 65 ps after the balance's figures, and the tiles' pins 40 to 60.
 set ::trunk_nets [lmap name $trunk_cells { string cat $name _out }]
+# Twice the spacing keeps the trunk's neighbours a track away: in release 1.0 a column's coupling
+# was 22 fF of its 54 fF of wire, and its far tap's edge 13 ps later than the clock stage's estimate.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach name $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
 run_hook clock_trunk
 foreach name $trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
@@ -137,8 +162,13 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set register_nets [lmap tap $taps { [lindex $tap 3] getName }]
-set gate_net_names [lmap net [dict values $gate_nets] { $net getName }]
+set register_nets [lmap tap $taps { expr {[lindex $tap 3] eq "NULL" ? [continue] : [[lindex $tap 3] getName]} }]
+# A gate net with one clock gate is left unbuilt: the tree builder put a root buffer of its own
+# between the trunk and the gate, 25 ps on the reduction's capture gate, whose group was the latest.
+set gate_net_names {}
+dict for {index net} $gate_nets {
+  if {[llength [$net getITerms]] > 2} { lappend gate_net_names [$net getName] }
+}
 set_wire_rc -clock -layer $clock_wire_layer
 set ::cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets]
 run_hook clock_tree
@@ -186,10 +216,22 @@ foreach entry $sram_clock_pins {
   puts [format "clock: %s on the clock net of %s, %.1f um away" [$inst getName] [$nearest getName] [ord::dbu_to_microns $best]]
 }
 
+# An SRAM's clock pin slows the leaf net that it joins until the ECO gives it a buffer of its own,
+# so the flops on those nets are left out of their group's latest arrival.
+set sram_nets {}
+foreach entry $sram_clock_pins {
+  dict set sram_nets [[[[lindex $entry 0] findITerm clk] getNet] getName] 1
+}
+puts "balance: the flops on [dict size $sram_nets] leaf nets with an SRAM clock pin are left out"
+
 # BALANCE
 # Below each tap stand two groups of sinks: the tiles, whose flops come the tile's insertion delay
 # after their clock pins, and the register tree. Each group gets delay stages ahead of its sinks
-# until its flops' mean arrival at SS is within half a stage of the latest group's.
+# until its latest flop at SS is as near the latest group's as a stage can bring it, and never more
+# than the tolerance after it. Balancing the means left the large west groups, which spread over
+# 32 to 38 ps, up to 30 ps after the latest mean in flat timing of release 1.0, and their latest
+# flop set the block's latency (587.8 ps). A tile counts from its pin to its latest flop, 202.3 to
+# 212.5 ps in that flat timing.
 proc tree_registers {net} {
   set pins {}
   set frontier [list $net]
@@ -204,7 +246,7 @@ proc tree_registers {net} {
           lappend next [[$inst findITerm Y] getNet]
         } elseif {[string match ICG* $master]} {
           lappend next [[$inst findITerm GCLK] getNet]
-        } elseif {[regexp {^(DFF|SDF)} $master]} {
+        } elseif {[regexp {^(DFF|SDF)} $master] && ![dict exists $::sram_nets [$net getName]]} {
           lappend pins [sta::find_pin "[$inst getName]/CLK"]
         }
       }
@@ -214,12 +256,21 @@ proc tree_registers {net} {
   return $pins
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  expr {$total / [llength $pins]}
+set tile_latest 212                     ;# ps, a tile's clock pin to its latest flop at SS
+set balance_tolerance 2                 ;# ps after the latest group
+# Strong SLVT cells add the smallest steps. Without them a group could stop up to 20 ps short of
+# the latest, which spread the block over 81.5 ps and cost the stream inputs, counted from the mean
+# arrival, their setup margin.
+set delay_buffers {BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+proc arrival_spread {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  format "%.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 proc sink_pins {iterms} {
@@ -233,14 +284,14 @@ set groups {}
 set index 0
 foreach tap $taps {
   lassign $tap x y tap_net register_net
-  set tile_pins [lmap iterm [$tap_net getITerms] {
+  set tile_pins [expr {$tap_net eq "NULL" ? {} : [lmap iterm [$tap_net getITerms] {
     expr {[[[$iterm getInst] getMaster] getName] eq "jsa_tile" ? $iterm : [continue]}
-  }]
+  }]}]
   if {[llength $tile_pins]} {
     set pins [sink_pins $tile_pins]
-    lappend groups [list "[$tap_net getName] tiles" $pins $pins $tile_insertion]
+    lappend groups [list "[$tap_net getName] tiles" $pins $pins $tile_latest]
   }
-  set register_groups [list $register_net]
+  set register_groups [expr {$register_net eq "NULL" ? {} : [list $register_net]}]
   if {[dict exists $gate_nets $index]} {
     lappend register_groups [dict get $gate_nets $index]
   }
@@ -257,12 +308,12 @@ foreach tap $taps {
 set latest 0
 foreach group $groups {
   lassign $group name loads measured offset
-  set latest [expr {max($latest, [mean_arrival $measured] + $offset)}]
+  set latest [expr {max($latest, [latest_arrival $measured] + $offset)}]
 }
 puts [format "balance: latest group's flops at %.1f ps" $latest]
-# Each stage takes the delay cell, of those listed, that brings the group nearest the latest, and
-# none if no cell brings it nearer. One BUFx4 on two tile pins adds 45 ps or more, and with that
-# cell alone every tile group ended 12 to 28 ps after the latest group.
+# Each stage takes the delay cell, of those listed, that brings the group nearest the latest
+# without passing it by more than the tolerance, and none if no cell brings it nearer. One BUFx4
+# on two tile pins adds 45 ps or more.
 proc remove_stage {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
@@ -287,16 +338,16 @@ set index 0
 foreach group $groups {
   lassign $group name loads measured offset
   for {set stage 0} {$stage < $max_delay_stages} {incr stage} {
-    set gap [expr {$latest - [mean_arrival $measured] - $offset}]
+    set gap [expr {$latest - [latest_arrival $measured] - $offset}]
     if {$gap <= 0} break
     set best ""
     set best_gap $gap
     foreach cell $delay_buffers {
       set trial [add_stage $cell $loads clk_delay_trial]
-      set after [expr {$latest - [mean_arrival $measured] - $offset}]
+      set after [expr {$latest - [latest_arrival $measured] - $offset}]
       remove_stage $trial
       estimate_parasitics -placement
-      if {abs($after) < abs($best_gap)} {
+      if {$after >= -$balance_tolerance && abs($after) < abs($best_gap)} {
         set best $cell
         set best_gap $after
       }
@@ -305,7 +356,8 @@ foreach group $groups {
     lappend trunk_cells [add_stage $best $loads clk_delay_${index}]
     incr index
   }
-  puts [format "balance: %s, %d sinks, %d stages, flops at %.1f ps" $name [llength $measured] $stage [expr {[mean_arrival $measured] + $offset}]]
+  puts [format "balance: %s, %d sinks, %d stages, latest flop at %.1f ps (pins %s)" $name [llength $measured] $stage \
+    [expr {[latest_arrival $measured] + $offset}] [arrival_spread $measured]]
 }
 regroup $fenced
 detailed_placement

@@ -11,6 +11,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook repair
 set rc_rules $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $rc_rules
+# The technology LEF gives the cuts no resistance, so the extraction takes the platform's values, as
+# the estimates do. The flow's extraction still reads the latest flop 12 ps earlier than the
+# sign-off's (14 ps without the cuts).
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set block [ord::get_db_block]
 
 # CONSTANT OUTPUTS
@@ -121,8 +127,11 @@ detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 
 # REPAIR
 # The SRAMs' own clock buffers move their clock pins, so hold into the SRAMs is padded again at FF.
+# Setup is repaired to 40 ps here so that the stream inputs keep 25 ps in the sign-off's timing,
+# which read them 11 to 13 ps worse than this step did.
 set hold_margin 10
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+set setup_margin 40
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -59,11 +59,5 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M7
 set clock_skew_limit 60
-# The balance reads each register group's late arrival, with the OCV derate, so the tiles' offset
-# is their flops' late arrival after the clock pin at SS. In flat timing of the two-lane layout
-# (commit 6bd306c) that was 165.6 to 205.4 ps, and 185 served. The three-lane tile's own routed
-# timing reads 177.2 to 209.4 ps, a mean 9 ps above the two-lane tile's.
-set tile_insertion 194                  ;# ps
-set delay_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set max_delay_stages 8
 set hold_margin 10
