@@ -1,20 +1,20 @@
 name,figure,value
 jsa,bench_lanes,3
 jsa,bench_round_cycles,19921
-jsa,cell_area_um2,7722.24
+jsa,cell_area_um2,7255.04
 jsa,core_area_um2,248021
 jsa,die_area_um2,250217
 jsa,excepted_endpoints,344
 jsa,exceptions,10
-jsa,hold_slack_ns,0.008054
+jsa,hold_slack_ns,0.007117
 jsa,max_delays_ns,5.943
 jsa,period_ns,0.943
 jsa,power_mw,288.497
 jsa,round_cycles_times_lanes,59763
-jsa,setup_slack_ns,0.042666
+jsa,setup_slack_ns,0.029921
 jsa,synth_cells,22243
 jsa,timed_endpoints,34056
-jsa,wire_length_um,1.11096e+06
+jsa,wire_length_um,1.11386e+06
 jsa_tile,cell_area_um2,5643.31
 jsa_tile,core_area_um2,8938.36
 jsa_tile,die_area_um2,9376.46
