@@ -8,13 +8,12 @@ SRAMs and sixteen copies of the hardened walk tile, ``jsa_tile``, and runs its c
 of ``jsa``, each placed whole with its tiles inside, and each reached only through the ports of
 ``interface.rst`` (section Ports of jsa).
 
-Every figure measured on a layout in these notes describes the three-lane layouts of release 1.0,
+Every figure measured on a layout in these notes describes the three-lane layouts of release 1.1,
 built by one ``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of commit
-``f947f72`` (``runs/release-1.0.rst``). That run rebuilt the layouts of commit ``2b6340f`` to the
-byte. Its reports, own checks and views equal those of the ``make signoff`` run of ``2b6340f``
-(``runs/make-signoff-denser-grid.rst``), but for the tile's mutants and the date records of the
-GDS files. In that run the tile is
-signed off and the top is not: every check of the top passes but its mutants, which miss their
+``44b07eb``, fast-forwarded to ``7a5e38d`` (the top's recorded figures alone) before the top's
+record check (``runs/release-1.1.rst``). Against release 1.0 (``f947f72``) only the top's clock
+tree and ECO changed: the tile is the same to the byte, and so are the outlines and pins of both
+levels. In that run the tile is signed off and the top is not: every check of the top passes but its mutants, which miss their
 bar by one and stand on a 'tool:' row of ``signoff/pending``. Each table of measured figures
 names the run in its title.
 
@@ -35,7 +34,7 @@ Outline and pins
 Outlines
 --------
 
-.. list-table:: Outlines, release 1.0 (f947f72), L = 3
+.. list-table:: Outlines, release 1.1 (7a5e38d), L = 3
    :header-rows: 1
    :widths: 20 40 40
 
@@ -62,7 +61,7 @@ Pins of jsa
 Every signal pin is 0.24 um deep and as wide as its layer's least width. Positions are measured
 from the lower left corner of the outline.
 
-.. list-table:: Pins of jsa, release 1.0 (f947f72), L = 3
+.. list-table:: Pins of jsa, release 1.1 (7a5e38d), L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -125,7 +124,7 @@ Pins of jsa_tile
 The tile is placed only by the top, and its pins are listed here for completeness. Each bit of
 op_data and res_data is level with the band of its bit (specification, section Floorplan, Tile).
 
-.. list-table:: Pins of jsa_tile, release 1.0 (f947f72), L = 3
+.. list-table:: Pins of jsa_tile, release 1.1 (7a5e38d), L = 3
    :header-rows: 1
    :widths: 9 8 43 40
 
@@ -181,12 +180,13 @@ Clocks
 ======
 
 clk enters at the south pin, runs up a trunk of six BUFx24 stages in the middle channels to the
-tile clock pins, and the strips' register trees and clock gates are balanced to the tiles' flops
+tile clock pins, and the strips' register trees and clock gates are balanced so that each group's
+latest flop meets the latest group's
 (specification, section Floorplan, Top, and ``runs/three-lane-layouts.rst``). The neighbouring engine and memory
 fabric balance their trees to the block's latency (specification, section Clock latency and
 skew), which the flat timing of both levels measures from the clk port to every flop.
 
-.. list-table:: Clock latency from the port, release 1.0 (f947f72), L = 3, flat timing
+.. list-table:: Clock latency from the port, release 1.1 (7a5e38d), L = 3, flat timing
    :header-rows: 1
    :widths: 30 14 14 14 14 14
 
@@ -198,28 +198,28 @@ skew), which the flat timing of both levels measures from the clk port to every 
      - shift FF
    * - clk port to flop
      - 595 ps
-     - 511.4 to 587.8 ps
-     - 511.4 to 587.8 ps
-     - 356.8 to 428.6 ps
-     - 356.8 to 428.6 ps
+     - 486.1 to 555.3 ps
+     - 486.1 to 555.3 ps
+     - 335.3 to 407.7 ps
+     - 335.3 to 407.7 ps
    * - Skew across the block
      - 100 ps
-     - 76.4 ps
-     - 76.4 ps
-     - 71.8 ps
-     - 71.8 ps
+     - 69.3 ps
+     - 69.3 ps
+     - 72.4 ps
+     - 72.4 ps
    * - clk port to tile clk pins
-     -
-     - 339.4 to 363.9 ps
-     - 339.4 to 363.9 ps
-     - 252.7 to 276.3 ps
-     - 252.7 to 276.3 ps
+     - 340 ps (budget)
+     - 314.6 to 329.6 ps
+     - 314.6 to 329.6 ps
+     - 233.7 to 251.8 ps
+     - 233.7 to 251.8 ps
    * - Tile clk pin to flop
      - 350 ps
-     - 171.2 to 212.5 ps
-     - 171.2 to 212.5 ps
-     - 101.5 to 124.6 ps
-     - 101.5 to 124.6 ps
+     - 171.4 to 203.7 ps
+     - 171.4 to 203.7 ps
+     - 101.6 to 122.8 ps
+     - 101.6 to 122.8 ps
    * - Skew within a tile
      - 80 ps
      - 31.1 ps
@@ -228,10 +228,10 @@ skew), which the flat timing of both levels measures from the clk port to every 
      - 20.5 ps
    * - cfg_clk port to flop
      -
-     - 72.0 to 73.4 ps
-     - 72.0 to 73.4 ps
-     - 44.3 to 46.1 ps
-     - 44.3 to 46.1 ps
+     - 72.1 to 73.2 ps
+     - 72.1 to 73.2 ps
+     - 44.4 to 45.9 ps
+     - 44.4 to 45.9 ps
 
 Latency is the late arrival of the rising edge at a flop's clock pin with the SDC's derates,
 over 100,917 clk flops and 94 cfg_clk flops (``runs/own-checks.rst``, section Definitions). The
@@ -241,7 +241,7 @@ figures are read from the run's logs.
 The sign-off command also reports the mean arrival at the top's port registers, which the
 specification names as the reference of the port budgets (next section):
 
-.. list-table:: Mean arrival at the port registers, release 1.0 (f947f72), L = 3, sign-off
+.. list-table:: Mean arrival at the port registers, release 1.1 (7a5e38d), L = 3, sign-off
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -250,13 +250,13 @@ specification names as the reference of the port budgets (next section):
      - TT
      - FF
    * - clk, 530 port registers
-     - 518.5 ps
-     - 423.5 ps
-     - 372.8 ps
+     - 499.4 ps
+     - 407.2 ps
+     - 358.0 ps
    * - Port skew, clk port registers (limit 47.2 ps in func)
-     - 15.1 ps
-     - 16.1 ps
-     - 17.8 ps
+     - 14.6 ps
+     - 10.9 ps
+     - 11.6 ps
    * - cfg_clk, 83 port registers
      - 67.3 ps
      - 50.9 ps
@@ -337,22 +337,22 @@ counted from every flop, the tiles' too, and the two-lane layout padded the core
 
 Timing at the ports:
 
-.. list-table:: Slack, release 1.0 (f947f72), L = 3
+.. list-table:: Slack, release 1.1 (7a5e38d), L = 3
    :header-rows: 1
    :widths: 44 56
 
    * - Figure
      - Measured
    * - jsa setup, SS
-     - +42.7 ps (``u_stream_in.round_columns[5]`` to the ce_in pin of heights SRAM 1)
+     - +29.9 ps (``s_axis_tvalid`` to ``u_stream_in.entry_data[81]``)
    * - jsa hold, FF
-     - +8.1 ps
+     - +7.1 ps (``u_reduce.sum_data[74]`` to ``u_stream_out.spare_data[74]``)
    * - jsa_tile setup, SS, and hold, FF
      - +32.5 ps, +11.0 ps
    * - Flat setup, func SS, and hold, FF
-     - +32.5 ps, +8.1 ps
+     - +29.7 ps, +7.1 ps
    * - Flat, at the inputs, setup SS and hold FF
-     - +48.4 ps (``s_axis_tvalid``), +13.4 ps (``reg_wdata[28]``)
+     - +29.7 ps (``s_axis_tvalid``), +12.0 ps (``reg_wdata[9]``)
 
 Inside the top the tile's budgets are 600 ps on op\_*, rst_n and scan_in, and 650 ps on res\_*
 and scan_out, counted from the tile's own mean arrival (``signoff/jsa_tile.toml``).
@@ -404,7 +404,7 @@ The IR analysis of the top feeds each rail as the die is expected to feed it:
 
 A die whose bumps lie otherwise must run the analysis again on its own feed.
 
-.. list-table:: Supply and drop, release 1.0 (f947f72), L = 3
+.. list-table:: Supply and drop, release 1.1 (7a5e38d), L = 3
    :header-rows: 1
    :widths: 28 36 36
 
@@ -425,7 +425,7 @@ A die whose bumps lie otherwise must run the analysis again on its own feed.
      - 1.35% (9.42 mV, in tile r2_c1)
    * - Power, workload at TT
      - 14.99 mW
-     - 288.8 mW, 279.4 mW of it in the tiles and SRAMs
+     - 288.6 mW, 279.4 mW of it in the tiles and SRAMs
 
 The workload is the testbench's run of four back-to-back 256-column rounds with clk at 944 ps and
 cfg_clk at 4 ns, in func mode at TT. Four copies on the die thus draw about 1.15 W in that
@@ -440,7 +440,7 @@ Scan
 The top has 20 chains (specification, section Scan). A chain enters and leaves at the pins of
 the outline table above.
 
-.. list-table:: Scan chains, release 1.0 (f947f72), L = 3
+.. list-table:: Scan chains, release 1.1 (7a5e38d), L = 3
    :header-rows: 1
    :widths: 18 42 14 26
 
@@ -484,8 +484,8 @@ views, and copies each level's files into a folder of its own:
 
 ``build/`` is ignored by git and may be a link to a cache folder. Nothing that make builds is
 committed, so every user builds the views from a checkout with the tools named in
-``tools/README.rst``. In the release run of ``f947f72`` the hand-off was its first step and took
-11 minutes from an empty build folder on 8 threads, beside a CI run.
+``tools/README.rst``. In the release run of release 1.1 the hand-off was its first step and took
+18 minutes from an empty build folder on 8 threads, beside a second build of the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -590,6 +590,6 @@ These were not run or not checked:
 - A sign-off of the whole block at L = 3. The tile passes, and the top leaves its mutants open
   on a 'tool:' row (``README.rst``, Status).
 
-The top's hold margin is thin (+8.1 ps at FF), as is the clock's margin to its latency limit
-(587.8 ps against 595 ps at SS). The trunk reaches the tile pins up to 24 ps after the 340 ps
-that the specification budgets for it (section Clock latency and skew).
+The top's hold margin is thin (+7.1 ps at FF). The clock reaches its latest flop 39.7 ps inside
+its 595 ps limit at SS, and the tile pins within the 340 ps that the specification budgets for
+the trunk (section Clock latency and skew).

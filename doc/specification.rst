@@ -952,52 +952,56 @@ latency, so insertion delay and skew are bounded in both modes at SS and FF.
      - 100 ps
 
 We split the latency as below, as late arrivals at SS with the OCV derate,
-the figures that flat timing reads. The tile outline at L = 3 lengthens every
-trunk segment by about a fifth against L = 2, where the trunk alone took 335
-to 362 ps. The trunk wires are resistive on M6 and M7 at their least width,
-which is all the router draws there, so the budget for the trunk is set from
-the routed three-lane top.
+the figures that flat timing reads. The built column is release 1.1 (flat
+timing of its layout, ``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 16 38
+   :widths: 24 12 16 48
 
    * - Part
      - Budget
-     - How it is built
+     - Built
+     - How it is built, and what sets it
    * - clk port to the tile clock pins
      - 340 ps
+     - 314.6 to 329.6 ps
      - Six SLVT BUFx24 trunk stages (root, riser, middle, arm, column,
-       tap) on M6 and M7 at the default width, routed ahead of other nets
+       tap) on M6 and M7 at the least width and twice the spacing, routed
+       ahead of other nets, and an SLVT delay stage on some taps. The
+       resistive trunk wires take about a third of it, the columns most
+       (36 ps from the west column buffer to its far tap).
    * - Tile clock pin to the tile's flops
      - 215 ps
-     - The tile's own tree, 171.5 to 204.7 ps in the routed three-lane tile
+     - 171.4 to 203.7 ps
+     - The tile's own tree
    * - clk port to the tile's flops
      - 555 ps
+     - 486.1 to 533.0 ps
      -
    * - clk port to the strip and channel registers
-     - the tiles' mean, within 40 ps
+     - the latest group's latest flop
+     - 509 to 555.3 ps
      - Register trees and gate nets of SLVT buffers, rooted beside each
        tap and driven from the column stage, then delay stages until each
-       group's mean meets the latest group's
+       group's latest flop is within 2 ps after the latest group's. The
+       latest flop sits in the west strip's largest gated group, whose
+       tree spreads over 36 ps.
    * - Left to the 595 ps limit
      - 40 ps
-     - Spread within the groups, and flat timing against the flow's
-       estimate
+     - 39.7 ps
+     - Flat timing against the clock stage's estimate, which read the
+       latest flop 1.4 ps early (14.6 ps before the trunk took its
+       spacing rule). The registers end 0.3 ps after the tiles' 555 ps.
 
-In the routed three-lane top of commit ``a7cfde8`` the tile pins sat at 315.8
-to 339.5 ps and the block's flops at 487.2 to 567.5 ps. With the M6 supply
-straps every 2.7 um (commit ``2b6340f``) the tile pins sit at 339.4 to
-363.9 ps, up to 24 ps over the trunk's budget, and the block's flops at 511.4
-to 587.8 ps, 7.2 ps inside the limit (``runs/make-signoff-denser-grid.rst``,
-section Own checks). This budget is not met by that layout, and the cause of
-the later trunk is not found: a trial with the denser straps over the tiles
-only gave the same latency.
+In release 1.0 the balance set each group's mean, not its latest flop, and
+the latest flop came at 587.8 ps with the tile pins at 339.4 to 363.9 ps. The
+cause and the changes are in ``runs/clock-latency.rst``.
 
-The block's skew is then the tile's own spread (about 35 ps), the spread of
-the tile pins (about 30 ps) and the registers' spread around the tiles' mean.
-Our latency and skew script measures every limit in the first table, on the
-routed layouts, in func and shift at SS and FF.
+The block's skew is then the tile's own spread (about 32 ps), the spread of
+the tile pins (about 15 ps) and the spread of the register groups below the
+latest flop. Our latency and skew script measures every limit in the first
+table, on the routed layouts, in func and shift at SS and FF.
 
 
 Throughput and size

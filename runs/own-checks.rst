@@ -3,7 +3,7 @@ Own sign-off checks
 
 The sign-off command judges each level on its own. It times the top with the tile's Liberty view,
 counts only the top's own registers in its clock figures, and traces no scan chain. We therefore
-keep six checks of our own, which ``make own-checks`` runs on the sign-off outputs of both levels
+keep seven checks of our own, which ``make own-checks`` runs on the sign-off outputs of both levels
 and reports with one line each:
 
 .. list-table::
@@ -28,6 +28,10 @@ and reports with one line each:
    * - slices
      - ``scripts/check_slices.tcl``
      - every sliced register of the routed tile lies within 1.5 um of its site
+   * - sram_clock
+     - ``scripts/check_slices.tcl``
+     - every SRAM clock buffer of the routed top lies within 10 um of the site that the ECO planned
+       for it, its driver's location
    * - scan_shift
      - ``tb/scan_shift_tb.sv``, ``scripts/scan_shift_lengths.py``
      - every chain of both levels repeats its scan_in bits at scan_out after exactly the chain's
@@ -280,8 +284,9 @@ Each check was given a bad input once:
      - the placed top with the s_axis_tready flop fed from its own output
      - ``FOUR STATE FAIL: jsa control outputs unknown after reset``
 
-The slice script used to skip a line it could not read and pass. It now fails on it, which is the
-only change to that script.
+The slice script used to skip a line it could not read and pass, and it now fails on it. It also
+takes its limit, its noun and its verdict's title from the environment, so that the sram_clock
+check runs it with a limit of 10 um; without them it prints and decides as before.
 
 Later layouts
 -------------
@@ -392,7 +397,7 @@ What was not checked:
 
 Commands, from the project's root:
 
-- ``make own-checks``: all six checks on the sign-off outputs of both levels.
+- ``make own-checks``: all seven checks on the sign-off outputs of both levels.
 - ``make own-checks OWN_TILE_OUT=DIR OWN_TOP_OUT=DIR``: the same on copies with the sign-off
   command's folder layout.
 - ``make build/own_checks/estimated/jsa.spef``, then ``make own-checks

@@ -48,6 +48,9 @@ M6 straps every 2.7 um     jsa       2b6340f  place      +20.2      0         +2
 M6 straps every 2.7 um     jsa       2b6340f  clock      +4.2       0         +9.9         n/r     6,840
 M6 straps every 2.7 um     jsa       2b6340f  groute     -34.8      -34.8     -0.7         n/r     7,695
 M6 straps every 2.7 um     jsa       2b6340f  final      +44.7      0         +10.0        0       7,719
+clock by latest flop       jsa       44b07eb  clock      +10.5      0         +10.0        n/r     6,811
+clock by latest flop       jsa       44b07eb  groute     -10.3      -12.9     -15.4        n/r     7,169
+clock by latest flop       jsa       44b07eb  final      +42.9      0         +10.0        0       7,252
 =========================  ========  =======  =========  =========  ========  ===========  ======  ===============
 
 n/r: not run at that stage or not recorded. "(local)" is a run of the flow before it was first
@@ -70,6 +73,10 @@ committed. The records beside this table describe the runs that decided somethin
 - ``top-mutants-patience.rst``: the mutants' proofs, the patience tried at both levels and the
   own proof of mutant 2.
 - ``release-1.0.rst``: the release run of ``f947f72``, its verdicts, figures and open item.
+- ``clock-latency.rst``: the cause of release 1.0's clock latency, traced stage by stage, and
+  the six attempts that won it back.
+- ``release-1.1.rst``: the release run of ``7a5e38d``, its verdicts and the clock figures of
+  both releases.
 
 "(local)" rows of the three-lane top ran in a work tree of commit ``c728557`` with the clock and
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
