@@ -18,14 +18,17 @@ its clock path, every tile pin and each trunk group (the flops behind one tap, r
 gate net). With ``FLAT_TILE_LIB`` set it takes the tiles as their timing view, which gives the
 same latest top flop as the flat run (587.8 ps on the release layout) in 83 s in place of about
 20 minutes, and tile pins 1.2 to 1.3 ps earlier than the flat run. ``scripts/clock_wires.py``
-joins such a path with the routed DEF and the SPEF. For example, on the release layout:
+joins such a path with the routed DEF and the SPEF. ``make own-trace`` runs both on a level's
+sign-off outputs, at SS and FF, and ``make own-new-buffers`` runs ``scripts/new_buffers.tcl`` on
+the clock and global-route stages of ``build/jsa``. On the release layout:
 
 ::
 
-    SIGNOFF_MODE=func FLAT_CORNER=SS FLAT_TILE_LIB=build/jsa_tile/views/jsa_tile_SS.lib \
-      TRACE_GROUPS="clk_trunk_gates_8" sta -no_init -exit -threads 1 scripts/clock_trace.tcl
-    python3 scripts/clock_wires.py build/own_checks/trace/latest_top_func_SS.rpt \
-      build/signoff/jsa/layout/final.def build/signoff/jsa/parasitics/SS.spef
+    make own-trace TRACE_GROUPS=clk_trunk_gates_8     # 3.5 minutes
+    make own-new-buffers
+
+Attempts were read the same way from folders of their own, with ``OWN_TOP_NETLIST``,
+``OWN_TOP_DEF`` and ``OWN_TOP_SPEF_SS``/``_FF`` pointing at each attempt's sign-off extraction.
 
 The latest flop of release 1.0
 ------------------------------
@@ -177,9 +180,51 @@ runs at the least width of M6 and M7 (12.5 and 11.9 ohm/um), and a column net ca
 wire and six loads. Two balance stages then add 63 ps, and the gate net and the gated tree 182 ps.
 
 The path from the same column to the pin of tile r0_c0 (362.6 ps here, 363.9 ps in the flat run)
-leaves the trunk at the tap, 319.9 ps after the port, and takes one balance stage (BUFx12f LVT,
-29.0 ps) and 144 um of M7 to both tiles' pins (13.7 ps). The trunk alone would have brought the
-pin at about 335 ps.
+shares the trunk up to the column and then leaves it at the tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Cell
+     - Load (fF)
+     - Wire (um)
+     - R to load (ohm)
+     - C ground / coupling (fF)
+     - Slew at load (ps)
+     - Cell / wire (ps)
+     - At load (ps)
+   * - clk port to clk_trunk_column_0 (trunk)
+     - as above
+     -
+     -
+     -
+     -
+     - 133.4
+     -
+     - 281.3
+   * - clk_trunk_tap_0 (trunk)
+     - BUFx24 SLVT
+     - 2.5
+     - M6 2
+     - 176
+     - 0.2 / 0.0
+     - 21.2
+     - 38.1 / 0.4
+     - 319.9
+   * - balance stage
+     - BUFx12f LVT
+     - 32.0
+     - M7 144
+     - 1,039
+     - 13.3 / 8.9
+     - 57.7
+     - 29.0 / 13.7
+     - 362.6
+
+The trunk thus takes 319.9 ps to the tap's output and the balance stage 42.7 ps with its wire to
+both tiles' pins. Without the stage the tap would drive that wire itself, and the pin would come at
+about 335 ps.
 
 The balance in the clock stage delays every group until its mean arrival, by the placement's
 estimate, is within half a stage of the latest group's mean. It therefore sets each group's mean,
