@@ -27,8 +27,8 @@ the clock and global-route stages of ``build/jsa``. On the release layout:
     make own-trace TRACE_GROUPS=clk_trunk_gates_8     # 3.5 minutes
     make own-new-buffers
 
-Attempts were read the same way from folders of their own, with ``OWN_TOP_NETLIST``,
-``OWN_TOP_DEF`` and ``OWN_TOP_SPEF_SS``/``_FF`` pointing at each attempt's sign-off extraction.
+Each attempt was read by the same script run directly, with ``FLAT_TOP_NETLIST`` and
+``FLAT_TOP_SPEF`` pointing at that attempt's sign-off extraction.
 
 The latest flop of release 1.0
 ------------------------------
