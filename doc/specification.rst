@@ -986,7 +986,7 @@ timing of its layout, ``runs/release-1.1.rst``).
        tap and driven from the column stage, then delay stages until each
        group's latest flop is within 2 ps after the latest group's. The
        latest flop sits in the west strip's largest gated group, whose
-       tree spreads over 36 ps.
+       tree spreads over 39.5 ps.
    * - Left to the 595 ps limit
      - 40 ps
      - 39.7 ps
