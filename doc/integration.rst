@@ -48,8 +48,8 @@ Outlines
      - 412.614 x 606.42 um
      - 250,217 um2
 
-The outlines are those of the abstracts. The tile's outline follows from its synthesised cell
-area at run time (specification, section Floorplan), and the top's from the tile's.
+The outlines are those of the abstracts. The tile's outline is fixed (specification, section
+Floorplan), and the top's follows from the tile's.
 
 The top holds the tiles as a 4 x 4 array, all in R0, row 0 at the south and column 0 at the
 west, between the west strip (SRAMs and control) and the east strip (result reduction and stream

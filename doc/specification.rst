@@ -770,11 +770,12 @@ limit without a new top floorplan.
 Tile
 ----
 
-The tile outline is computed at run time from the synthesised cell area, plus
-the growth of the flops into scan flops and the tap cells, at 58% utilization
-and twice as tall as wide. At L = 3 the die is 68.904 x 136.08 um (width x
-height, 9,376.5 um2), with a core of 66.74 x 133.92 um. At L = 2 it was
-56.862 x 111.78 um.
+The tile outline is fixed at release 1.1's: a die of 68.904 x 136.08 um (width
+x height, 9,376.5 um2) with a core of 1,236 sites by 496 rows (66.744 x
+133.92 um). Release 1.1 derived it from the synthesised cell area, plus the
+growth of the flops into scan flops and the tap cells, at 58% utilization and
+twice as tall as wide. It is no longer derived, so that a saving in cells shows
+as lower utilization while the top keeps its tile sites, pins and bumps.
 
 Every signal pin is on M4. The operand bus, rst_n, scan_en, test_mode and
 scan_in enter on the west edge, and the clock pin sits at the middle of the

@@ -9,44 +9,24 @@ read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 
 # OUTLINE
-# The core is sized from the synthesised cells as they will stand after the scan swap, plus taps.
-set db [ord::get_db]
-set block [ord::get_db_block]
-set cell_area 0.0
-set scan_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight]}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} {
-    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set scan_area [expr {$scan_area + [$twin getWidth] * [$twin getHeight] - $area}]
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-set cell_area [expr {$cell_area / $dbu / $dbu}]
-set scan_area [expr {$scan_area / $dbu / $dbu}]
-
+# The outline is pinned at release 1.1's, so that a saving in cells shows as lower utilization
+# and the top keeps its sites, pins and bumps.
 set site_width 0.054
 set row_height 0.27
-set tap [$db findMaster $tap_cell]
-set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
-set core_area [expr {($cell_area + $scan_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_height [expr {$core_width * $aspect_ratio}]
-  set rows [expr {int(ceil($core_height / $row_height / 2.0)) * 2}]
-  set taps_per_row [expr {int(ceil($core_width / (2.0 * $tap_distance))) + 2}]
-  set taps_area [expr {$rows * $taps_per_row * $tap_area}]
-  set core_area [expr {($cell_area + $scan_area + $taps_area) / $utilization}]
-}
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, scan %.1f um2, taps %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $scan_area $taps_area $core_width $core_height $die_width $die_height]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, synthesised cells %.1f um2 (%.1f%% of the core)" \
+  $core_width $core_height $die_width $die_height $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -5,8 +5,8 @@ set macro_libs {}
 source flow/lib/setup.tcl
 
 # FLOORPLAN
-set utilization 0.58
-set aspect_ratio 2.0
+set core_sites 1236                     ;# 66.744 um
+set core_rows 496                       ;# 133.92 um
 set core_margin 1.08                    ;# four rows, twenty sites
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
