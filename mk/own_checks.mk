@@ -187,3 +187,37 @@ own-new-buffers:
 	@grep -A12 '^new buffers' $(OWN_TRACE)/new_buffers.log
 
 .PHONY: own-trace own-new-buffers
+
+# REPAIR BUFFERS
+# Not a check: the cells on each scan input's walk back to its chain predecessor, the other repair
+# and clock buffers by class, and the top's own cells by class, kind of power and flavour. A cell
+# belongs to the first stage whose DEF holds it, and to the ECO when only the final DEF does. Any
+# stage DEF, netlist or power table can be given on the command line, and OWN_PADDING_POWER= leaves
+# the power out.
+OWN_PADDING := $(OWN_DIR)/padding
+OWN_PADDING_BUILD ?= $(TOP_BUILD)
+OWN_PADDING_DEF ?= $(OWN_PADDING_BUILD)/final.def
+OWN_PADDING_SYNTH ?= $(OWN_PADDING_BUILD)/synth.v
+OWN_PADDING_CHAINS ?= $(OWN_PADDING_BUILD)/scan_chains.txt
+OWN_PADDING_STAGES ?= floorplan=$(OWN_PADDING_BUILD)/floorplan.def placement=$(OWN_PADDING_BUILD)/place.def \
+  clock=$(OWN_PADDING_BUILD)/clock.def route=$(OWN_PADDING_BUILD)/routed.def
+OWN_PADDING_POWER ?= $(OWN_TOP_OUT)/power/instances.tsv
+OWN_PADDING_LEFS ?= $(TOP_LEFS)
+
+own-padding:
+	@mkdir -p $(OWN_PADDING)
+	@for file in $(OWN_PADDING_DEF) $(OWN_PADDING_SYNTH) $(OWN_PADDING_CHAINS) $(OWN_PADDING_POWER) $(OWN_PADDING_LEFS) \
+	    $(foreach stage,$(OWN_PADDING_STAGES),$(lastword $(subst =, ,$(stage)))); do \
+	  test -f $$file || { echo "SCAN PADDING FAILED: $$file not found"; exit 1; }; \
+	done
+	@PLATFORM_DIR=$(PLATFORM_DIR) PADDING_DEF=$(OWN_PADDING_DEF) PADDING_LEFS="$(OWN_PADDING_LEFS)" \
+	  PADDING_CHAINS=$(OWN_PADDING_CHAINS) PADDING_OUT=$(OWN_PADDING) openroad -exit -no_init -threads 2 \
+	  scripts/scan_padding.tcl > $(OWN_PADDING)/walks.log 2>&1; status=$$?; \
+	  grep -E '^(scan flops|undecided)|FAILED' $(OWN_PADDING)/walks.log; \
+	  test $$status -eq 0 && grep -q 'SCAN PADDING WALKS DONE' $(OWN_PADDING)/walks.log \
+	    || { echo "SCAN PADDING FAILED, see $(OWN_PADDING)/walks.log"; exit 1; }
+	@python3 scripts/repair_classes.py $(OWN_PADDING) $(if $(OWN_PADDING_POWER),--power $(OWN_PADDING_POWER)) --synth $(OWN_PADDING_SYNTH) \
+	  $(OWN_PADDING_STAGES:%=--stage %) > $(OWN_PADDING)/classes.txt; status=$$?; \
+	  cat $(OWN_PADDING)/classes.txt; test $$status -eq 0
+
+.PHONY: own-padding
