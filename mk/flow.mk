@@ -58,7 +58,7 @@ $(TILE_BUILD)/place.odb $(TILE_BUILD)/place.def $(TILE_BUILD)/place.v &: $(TILE_
 # TILE CLOCK TREE
 # Hold is repaired at FF, so both corners are loaded from here on.
 $(TILE_BUILD)/clock.inputs: $(TILE_BUILD)/place.def $(TILE_SDC) $(TILE_SETUP) \
-    flow/jsa_tile/clock.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/clock_tree.tcl FORCE
+    flow/jsa_tile/clock.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl tools/hooks/clock_tree.tcl FORCE
 	$(hash_inputs)
 
 $(TILE_BUILD)/clock.odb $(TILE_BUILD)/clock.def $(TILE_BUILD)/clock.v &: $(TILE_BUILD)/clock.inputs
@@ -97,7 +97,7 @@ $(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final.def $(TILE_BUILD)/final.spef $(T
 $(TILE_BUILD)/views/jsa_tile_%.lib: $(TILE_BUILD)/views.inputs
 	$(call layout,flow/jsa_tile/views.tcl,$(TILE_BUILD),$(TILE_BUILD)/views_$*.log,CORNERS=$*)
 
-$(TILE_BUILD)/views/jsa_tile.lef: $(TILE_BUILD)/views/jsa_tile_SS.lib
+$(TILE_BUILD)/views/jsa_tile.lef $(TILE_BUILD)/views/jsa_tile_clock.txt: $(TILE_BUILD)/views/jsa_tile_SS.lib
 
 $(TILE_BUILD)/views/jsa_tile_%.sdc: $(TILE_BUILD)/views.inputs flow/lib/mode_sdc.tcl
 	$(call layout,flow/lib/mode_sdc.tcl,$(TILE_BUILD),$(TILE_BUILD)/sdc_$*.log,LEVEL_SETUP=flow/jsa_tile/setup.tcl SIGNOFF_MODE=$*)
@@ -127,6 +127,7 @@ jsa_tile-groute: $(TILE_BUILD)/groute.odb
 jsa_tile-route: $(TILE_BUILD)/final.odb
 jsa_tile-gds: $(TILE_BUILD)/final.gds
 jsa_tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/jsa_tile_$(corner).lib) $(TILE_BUILD)/views/jsa_tile.lef \
+  $(TILE_BUILD)/views/jsa_tile_clock.txt \
   $(foreach mode,$(MODES),$(TILE_BUILD)/views/jsa_tile_$(mode).sdc)
 
 .PHONY: jsa_tile-synth jsa_tile-floorplan jsa_tile-place jsa_tile-clock jsa_tile-groute jsa_tile-route jsa_tile-gds jsa_tile-views
@@ -169,7 +170,7 @@ $(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def $(TOP_BUILD)/place.v &: $(TOP_BUIL
 	$(call layout,flow/jsa/place.tcl,$(TOP_BUILD),$(TOP_BUILD)/place.log,TILE_VIEWS=$(TILE_VIEWS))
 
 # TOP CLOCK TREE
-$(TOP_BUILD)/clock.inputs: $(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) \
+$(TOP_BUILD)/clock.inputs: $(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_SETUP) $(TILE_LIBS) $(TILE_VIEWS)/jsa_tile_clock.txt \
     flow/jsa/clock.tcl flow/jsa/regroup.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/checks.tcl \
     tools/hooks/clock_tree.tcl tools/hooks/clock_trunk.tcl FORCE
 	$(hash_inputs)

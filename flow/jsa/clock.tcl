@@ -256,7 +256,13 @@ proc tree_registers {net} {
   return $pins
 }
 
-set tile_latest 212                     ;# ps, a tile's clock pin to its latest flop at SS
+# A tile counts from its clock pin to its latest flop at SS, as its SS view's session measured it.
+set latency_file [open $tile_views/jsa_tile_clock.txt]
+if {![regexp {latest_flop_ps ([0-9.]+)} [read $latency_file] -> tile_latest]} {
+  error "$tile_views/jsa_tile_clock.txt gives no latest_flop_ps"
+}
+close $latency_file
+puts "balance: a tile's latest flop $tile_latest ps after its clock pin"
 set balance_tolerance 2                 ;# ps after the latest group
 # Strong SLVT cells add the smallest steps. Without them a group could stop up to 20 ps short of
 # the latest, which spread the block over 81.5 ps and cost the stream inputs, counted from the mean
@@ -366,6 +372,28 @@ set_dont_touch [get_cells $trunk_cells]
 # Port budgets count from the mean clock arrival, which the SDC can place only once the tree stands.
 set ::clock_tree_built 1
 read_constraints $sdc_file
+
+# SCAN CHAINS BY THE TREE
+# Stitched by location at placement, the chains crossed between branches of the tree at every few
+# flops, and hold repair padded the scan inputs where the derates left the branches apart: 5,083
+# buffers on 1,356 of the reduction's capture registers in the layout of 2b6340f. The chains now
+# follow the tree, and the core flops are dealt out in turn to the core chains along one order, so
+# that each chain runs through the whole tree and they stay as long as before.
+estimate_parasitics -placement
+set core_flops {}
+set cfg_flops {}
+foreach inst [scan_flops] {
+  switch [clock_port_of $inst] {
+    clk { lappend core_flops $inst }
+    cfg_clk { lappend cfg_flops $inst }
+    default { error "scan flop [$inst getName] has no clock port behind it" }
+  }
+}
+set chains [deal_scan_flops [tree_chain_order $clock_net $core_flops "scan_in\[[lindex $core_chains 0]\]" \
+  "scan_out\[[lindex $core_chains 0]\]" $scan_window] $core_chains]
+lappend chains [list $cfg_chain [tree_chain_order [$block findNet cfg_clk] $cfg_flops "scan_in\[$cfg_chain\]" \
+  "scan_out\[$cfg_chain\]" $scan_window]]
+restitch_scan_chains $chains $build_dir/scan_chains.txt
 
 # REPAIR
 estimate_parasitics -placement

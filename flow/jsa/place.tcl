@@ -75,7 +75,7 @@ foreach inst [snake $core_flops $scan_strip] {
   dict lappend dealt [lindex $core_chains [expr {$index % [llength $core_chains]}]] $inst
   incr index
 }
-set record [open $build_dir/scan_chains.txt w]
+set record [open $build_dir/scan_chains_place.txt w]
 foreach chain $core_chains {
   set length [stitch_scan_chain [dict get $dealt $chain] "scan_in\[$chain\]" "scan_out\[$chain\]" $record]
   puts "scan chain $chain: $length flops on clk"

@@ -42,6 +42,7 @@ set scan_enable scan_en
 set scan_strip 12.0                     ;# um, width of the strips that a chain snakes through
 set core_chains {16 17 18}
 set cfg_chain 19
+set scan_window 5.0                      ;# ps at SS, how much later than the latest branch left the next may be clocked
 
 # PLACEMENT
 set place_density 0.60

@@ -14,7 +14,7 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 # Flops are shared out by height, chain 0 at the south, each chain as long as the others.
 set flops [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }}} [scan_flops]]
-set record [open $build_dir/scan_chains.txt w]
+set record [open $build_dir/scan_chains_place.txt w]
 set total [llength $flops]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]

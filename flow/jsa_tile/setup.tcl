@@ -17,6 +17,7 @@ set supply_pin_layer M5
 # SCAN
 set scan_chains 4
 set scan_enable scan_en
+set scan_window 5.0                      ;# ps at SS, how much later than the latest branch left the next may be clocked
 set scan_strip 6.0                      ;# um, width of the strips that a chain snakes through
 
 # PLACEMENT
