@@ -23,6 +23,12 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+# The repairs above size cells for slack that most paths leave unused once they are done. That
+# slack goes back to area and power here, and the routed repair restores the setup margin where
+# the wires need it.
+repair_timing -recover_power 100
 regroup $fenced
 detailed_placement
 check_stage {VDD VSS}
