@@ -15,8 +15,11 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 write_db $build_dir/route.odb
 
 # ROUTED REPAIR
+# The power recovery at global route leaves setup near zero on many paths. Setup is restored to a
+# margin here, so that the tile keeps the sign-off's 25 ps after its own extraction.
+set setup_margin 30
 set hold_margin 10
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
