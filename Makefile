@@ -6,6 +6,7 @@ SIGNOFF_FLAGS ?=
 
 include mk/flow.mk
 include mk/own_checks.mk
+include mk/power.mk
 
 .PHONY: all ci ci-lane model cases bench mutants mutants-tile mutants-top formal formal-mutants lock signoff signoff-tile signoff-top
 
