@@ -618,6 +618,54 @@ because their enables come from m_axis_tready, whose 380 ps input delay
 leaves too little of the cycle for a clock gate. The result register of the
 reduction tree takes plain enables as well.
 
+Each tile lane gates its registers by pipeline stage. The products of a job
+issue on consecutive cycles from job_start to job_last, so a flag that
+job_start sets and job_last clears marks every cycle in which the operand
+registers load. A valid flag follows each product to the accumulator, and the
+last flag of a job follows its sum through the fold. These flags run on the
+free clock and are cleared by the tile's reset, so every enable is known from
+the first reset edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open while
+   * - operand
+     - a_q, b_q and their job flags
+     - a job is in flight
+   * - multiplier
+     - sum_q, carry_q, product and their job flags
+     - a product is in the operand registers or in sum_q and carry_q
+   * - accumulator
+     - acc_q
+     - a product is in the product register
+   * - fold
+     - the four fold stages
+     - a job's last sum is in acc_q or in the first three fold stages
+   * - tile operand pins
+     - op_slot_q, op_index_q, op_data_q
+     - the pins carry OP_WEIGHT, or OP_HEIGHTS or OP_VALUE with op_select
+   * - start, one a lane
+     - the start select, start-from-sum flag and start coefficient
+     - the lane's job starts
+   * - result tag, one a stage and lane
+     - a tag stage's destination fields
+     - the job's last flag enters the stage
+
+A stage that holds is never read, because the next stage loads only when a
+product or a job's sum is there, and a job's first product starts from 0 or
+from init_value. The two multiplier stages share one gate, so one of them can
+load a stale value, which is overwritten before it is used. A lane's
+result_valid comes from the last flag after the fold, because the fold's own
+valid chain would hold its last bit on the gated clock. The pin gate takes its
+enable from the pins, 600 ps after the clock. op_code_q and op_select_q stay
+on the free clock, because the decode of another tile's operation reads them.
+Only the last flags of the result tags shift on the free clock. The rest of a
+tag is read only beside its last flag, so each stage loads it as the flag
+comes in, one cycle in about nine.
+
 
 Resets
 ======

@@ -49,10 +49,25 @@ module jsa_tile
   end
 
   always_ff @(posedge clk) begin
+    op_select_q <= op_select;
+  end
+
+  // The operand fields are read only with OP_WEIGHT and with OP_HEIGHTS or OP_VALUE for this
+  // tile, so they load only then. op_select_q stays on the free clock, because the decode of
+  // another tile's OP_HEIGHTS or OP_VALUE reads it.
+  logic operand_clk;
+
+  jsa_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (op_code == OP_WEIGHT || (op_select && (op_code == OP_HEIGHTS || op_code == OP_VALUE))),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     op_slot_q <= op_slot;
     op_index_q <= op_index;
     op_data_q <= op_data;
-    op_select_q <= op_select;
   end
 
   // CONTROL
@@ -143,6 +158,8 @@ module jsa_tile
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     jsa_tile_lane u_lane (
       .clk           (clk),
+      .reset_n       (reset_n_q),
+      .scan_en       (scan_en),
       .a_coefficient (read_coefficient[lane]),
       .b_word        (b_word[lane]),
       .b_select      (b_select[lane]),

@@ -449,24 +449,40 @@ module jsa_tile_ctrl
 
   // Only a lane whose run ends inside a group continues a job from a state field, so the others
   // have no field select and always start from the tile sum.
+  // The start registers load once a job, so they sit behind a gate of their own.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_init
+    logic start_clk;
+
+    jsa_clock_gate u_start_gate (
+      .clk       (clk),
+      .enable    (job_start_d[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (start_clk)
+    );
+
     if (continues(lane)) begin : g_continued
-      always_ff @(posedge clk) begin
-        if (job_start_d[lane]) begin
-          init_select[lane] <= init_select_d[lane];
-          init_from_sum[lane] <= init_from_sum_d[lane];
-        end
+      logic [FIELDS-1:0] select_q;
+      logic              from_sum_q;
+
+      always_ff @(posedge start_clk) begin
+        select_q <= init_select_d[lane];
+        from_sum_q <= init_from_sum_d[lane];
       end
+
+      assign init_select[lane] = select_q;
+      assign init_from_sum[lane] = from_sum_q;
     end else begin : g_sum_only
       assign init_select[lane] = '0;
       assign init_from_sum[lane] = 1'b1;
     end
 
-    always_ff @(posedge clk) begin
-      if (job_start_d[lane]) begin
-        init_coefficient[lane] <= tag_d[lane].coefficient;
-      end
+    logic [1:0] coefficient_q;
+
+    always_ff @(posedge start_clk) begin
+      coefficient_q <= tag_d[lane].coefficient;
     end
+
+    assign init_coefficient[lane] = coefficient_q;
   end
 
   always_ff @(posedge clk) begin
@@ -519,25 +535,62 @@ module jsa_tile_ctrl
   // Writes are enabled by the tag's last flag, which has a reset, and not by the lanes' valid
   // bits. The fold has no reset, so after a short reset its valid bits can still hold power-up
   // values, and a reset in the middle of a pair must also drop the jobs that are in flight.
-  tag_t tag_q [LANES][TAG_STAGES];
-  tag_t landing [LANES];
+  // Only the last flags shift every cycle. The rest of a tag is read only beside its last flag,
+  // so each stage loads it behind a gate that the last flag coming in opens, one cycle in nine.
+  typedef struct packed {
+    logic       to_sum;
+    logic [1:0] bank;
+    logic [1:0] state;
+    logic [1:0] coefficient;
+  } tag_payload_t;
+
+  logic [TAG_STAGES-1:0] tag_last_q [LANES];
+  tag_payload_t          tag_payload [LANES][TAG_STAGES];
+  tag_t                  landing [LANES];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      tag_q[lane][0] <= tag_d[lane];
-      for (int stage = 1; stage < TAG_STAGES; stage++) begin
-        tag_q[lane][stage] <= tag_q[lane][stage-1];
-      end
       if (!reset_n) begin
-        for (int stage = 0; stage < TAG_STAGES; stage++) begin
-          tag_q[lane][stage].last <= 1'b0;
-        end
+        tag_last_q[lane] <= '0;
+      end else begin
+        tag_last_q[lane] <= {tag_last_q[lane][TAG_STAGES-2:0], tag_d[lane].last};
       end
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_landing
-    assign landing[lane] = tag_q[lane][TAG_STAGES-1];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_tag
+    for (genvar stage = 0; stage < TAG_STAGES; stage++) begin : g_stage
+      logic         payload_load;
+      tag_payload_t payload_in;
+      logic         payload_clk;
+      tag_payload_t payload_q;
+
+      if (stage == 0) begin : g_first
+        assign payload_load = tag_d[lane].last;
+        assign payload_in = '{to_sum: tag_d[lane].to_sum, bank: tag_d[lane].bank, state: tag_d[lane].state,
+                              coefficient: tag_d[lane].coefficient};
+      end else begin : g_next
+        assign payload_load = tag_last_q[lane][stage-1];
+        assign payload_in = tag_payload[lane][stage-1];
+      end
+
+      jsa_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (payload_load),
+        .scan_en   (scan_en),
+        .gated_clk (payload_clk)
+      );
+
+      always_ff @(posedge payload_clk) begin
+        payload_q <= payload_in;
+      end
+
+      assign tag_payload[lane][stage] = payload_q;
+    end
+
+    assign landing[lane] = '{last: tag_last_q[lane][TAG_STAGES-1], to_sum: tag_payload[lane][TAG_STAGES-1].to_sum,
+                             bank: tag_payload[lane][TAG_STAGES-1].bank, state: tag_payload[lane][TAG_STAGES-1].state,
+                             coefficient: tag_payload[lane][TAG_STAGES-1].coefficient};
   end
 
   // STATE WRITES
