@@ -93,6 +93,9 @@ $(POWER_DIR)/bench/instances.tsv: $(POWER_DIR)/bench/activity.saif scripts/power
 $(POWER_DIR)/block/%/instances.tsv: $(POWER_DIR)/block/%/activity.saif scripts/power_report.tcl $(TILE_SDC)
 	$(call power_report,jsa_tile_replay_tb/dut)
 
+# The activity and breakdown stay for later reading, though make takes them for intermediates.
+.PRECIOUS: $(POWER_DIR)/bench/activity.saif $(POWER_DIR)/block/%/activity.saif $(POWER_DIR)/%/classes.md
+
 # BREAKDOWN
 POWER_CLASSES = python3 scripts/power_classes.py --netlist $(POWER_TILE_NETLIST)
 power_run = --run $(1) $(POWER_DIR)/$(2)/instances.tsv $(POWER_DIR)/$(2)/flops.tsv $(POWER_DIR)/$(2)/activity.saif

@@ -29,7 +29,9 @@ set clock_layers M4-M5
 
 # CLOCK TREE
 # Clock wires are estimated as M5, where the tree routes, rather than at the platform's mean.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The tree takes SLVT buffers. With the lanes' and control's clock gates it has seven levels, and
+# in LVT its latest flop came 224.0 ps after the clock pin, over the tile's budget of 215 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_skew_limit 40                 ;# ps, of the 50 ps that the tile may spend
