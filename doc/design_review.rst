@@ -7,7 +7,8 @@ finding below was shown on a concrete case, and ``specification.rst`` carries
 the fix. R13 and R14 came from a second review of the plan after the first
 fixes. R15 to R19 came from a review of the three-lane job sequence
 (specification, sections Multiply-accumulate pipeline and Lanes and job
-sequence), given only the requirements and those sections. The last column names the test or run that covers the finding. Bench
+sequence), given only the requirements and those sections. R20 to R24 came from the plan of
+release 1.2 (power and area recovery). The last column names the test or run that covers the finding. Bench
 runs are runs of the top-level testbench ``jsa_tb``, selected by ``test=``,
 and tile bench runs are those of ``jsa_tile_tb``. The fold proof is in
 ``formal/fold``, the floorplan check is ``scripts/check_floorplan.tcl``, the
@@ -227,3 +228,48 @@ has not been run yet.
        step 27 the destination order also depends on e_28, which the
        section now says.
      - Bench test=registers (non-canonical packet discarded).
+   * - R20
+     - The tile's power comes from its bench, whose free cycles carry random operand data, while in
+       the block a tile's operand bus changes only with an operation of its column. The bench
+       figure may not be what a tile spends in the block.
+     - moderate
+     - The tile is measured both ways by the sign-off's power engine: the top's workload replayed
+       on the routed tile, and the bench's own workload. In release 1.1 the block's figure was
+       13.197 to 13.320 mW against 14.99 mW on the bench, because the lanes are busy 89% of a
+       round in both.
+     - runs/power-release-1.1.rst (make power-tile-all); the replay's own check fails on a changed
+       trace (make power-replay-check).
+   * - R21
+     - An outline computed from the synthesised area moves by a rounding step when the cells
+       shrink, and the top steps the tile sixteen times, so its sites, pins and bumps would move.
+     - moderate
+     - The tile outline is fixed at 1,236 sites by 496 rows (specification, section Floorplan);
+       the floorplan of release 1.1's netlist is byte-identical with it, and savings show as lower
+       utilization.
+     - The floorplan check (make jsa_tile-check) and the sign-off's die_area_um2 goal of both
+       levels.
+   * - R22
+     - A saving can give results away: slack, latency or skew against release 1.1. A clock gate in
+       the tile adds a stage, while the top's balance took a fixed 212 ps for the tile's pin to
+       its latest flop.
+     - moderate
+     - Section 3 of the plan holds every result at release 1.1's or its limit. The tile's SS view
+       session writes its latency (views/jsa_tile_clock.txt) and the top's balance reads it; one
+       attempt (T3) over the 215 ps budget was rebuilt with an SLVT tree.
+     - runs/power-attempts.rst; the sign-off runs of the release and make own-checks (flat timing
+       and clock tree).
+   * - R23
+     - The record check holds power within 2%, so a 10% change of power fails it, and a partial
+       run counts the tiles at 0 mW, so it can't renew the top's figure.
+     - minor
+     - runs/signoff.csv is renewed by whole runs with --record, the tile first and then the top,
+       on one build, and the top's figure is checked against the sixteen tiles, the top's own
+       cells and the SRAMs.
+     - The record runs and runs/release-1.2.rst.
+   * - R24
+     - Scan padding added at the clock stage is only part of it: placement's repair buffers the
+       chains' nets, and global route, route and the ECO pad again.
+     - minor
+     - The count walks every scan input back to its chain predecessor in the final netlist and
+       names the stage whose DEF first holds each cell.
+     - make own-padding (runs/power-release-1.1.rst, runs/power-attempts.rst).

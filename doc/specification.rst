@@ -783,11 +783,13 @@ tiles of row r, from west to east. Chains 16 to 18 hold the top's core flops,
 and chain 19 holds the configuration flops, so no chain mixes clocks. In the
 RTL the tile's scan_in is unread and its scan_out tied to 0, and the top
 threads chains 0 to 15 through the tiles. The chains are stitched in the
-layout by location. The kit's scan flop has only a QN output, so every stage
-inverts the scan data. The flow records the polarity of each flop and ends an
-odd-length chain in an inverter, so scan_out repeats scan_in. With 4,865
-flops a tile chain holds about 1,216 flops, and a top chain through a row
-about 4,860, which takes about 24 us to load at 200 MHz.
+layout: by location after the first placement, and again along the clock tree
+once it stands, so that consecutive flops share all of their clock path but
+its last branches and shift needs little hold padding. The kit's scan flop has
+only a QN output, so every stage inverts the scan data. The flow records the
+polarity of each flop and ends an odd-length chain in an inverter, so scan_out
+repeats scan_in. With 5,916 flops a tile chain holds 1,479 flops, and a top
+chain through a row 5,916, which takes 29.6 us to load at 200 MHz.
 
 
 Floorplan
@@ -1119,6 +1121,10 @@ syntheses below are recorded in ``runs/``.
      - 30,462
      - 5,880
      - 4,679 um2
+   * - Tile at L = 3 with the clock gates of section Clocks and modes
+     - 30,607
+     - 5,916
+     - 4,703 um2
    * - Top, own logic, synthesis at L = 2
      - 22,343
      - 6,931
@@ -1141,3 +1147,8 @@ the top passes its control draw, and both levels were laid out from this RTL. Th
 the whole design is below its bar (``signoff/pending``). The two-lane RTL had been frozen before
 and was signed off at commit ``efbd7b1``. Any later RTL change needs a reason from a report, a review or
 a failing test, and is named with it in the commit message.
+
+After release 1.1 the tile's RTL changed once, for power: the clock gates of the lanes, the pin
+registers, the start registers and the result tags (section Clocks and modes, commit
+``3caf765``). The consumers that called for them are measured in ``runs/power-release-1.1.rst``.
+The top's RTL is unchanged.
