@@ -24,7 +24,7 @@ proc within {value range} {
 # over the core less the macros.
 set targets {
   jsa_tile {
-    utilization {0.55 0.68}  setting_utilization 0.58  setting_aspect_ratio 2.0
+    utilization {0.55 0.68}  setting_core_sites 1236  setting_core_rows 496
     width {60 76}  height {120 152}  aspect {1.9 2.1}
     west {^clk$ ^rst_n$ ^scan_en$ ^test_mode$ ^scan_in ^op_}  east {^res_ ^scan_out}
     ordered_buses {op_data res_data}  clock_pin {clk west}
@@ -70,7 +70,7 @@ foreach line [split [read $setup] "\n"] {
   if {[regexp {^set (\w+) (\S+)} $line -> name value]} { dict set settings $name $value }
 }
 close $setup
-foreach name {utilization aspect_ratio} {
+foreach name {core_sites core_rows} {
   if {[dict exists $target setting_$name]} {
     expect {[dict get $settings $name] == [target setting_$name]} "setting $name [dict get $settings $name]"
   }
