@@ -678,9 +678,11 @@ module jsa_tile_ctrl
 
   // CHECKS
 `ifndef SYNTHESIS
-  // A netlist powers up in any state, and the top passes its reset to the tile a few cycles
-  // later, so the checks start at the tile's first reset.
+  // A netlist powers up in any state, and the top passes its reset to the tile through three
+  // registers that start at random, so the tile's reset can pulse low for a cycle or two before
+  // the real one arrives. The checks start once the reset has been low for four cycles in a row.
   bit               checks_on = 1'b0;
+  int unsigned      reset_cycles = 0;
   bit               field_written [FIELDS];       // written since its bank became the write bank
   logic [LANES-1:0] init_check_q [2];
   logic [1:0]       next_write_bank;
@@ -688,7 +690,12 @@ module jsa_tile_ctrl
   assign next_write_bank = op_start ? 2'd0 : read_bank;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n !== 1'b0) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end
+    if (reset_n === 1'b0 && reset_cycles >= 3) begin
       checks_on <= 1'b1;
     end
   end
