@@ -214,6 +214,9 @@ def main():
         missing = [name for name in rows if name not in category and rows[name][4] > 0]
         if missing:
             sys.exit(f"{len(missing)} instances of {table} are not in the netlist, for example {missing[0]}")
+        # Fill and tap cells that a netlist leaves out draw nothing.
+        for name in rows:
+            category.setdefault(name, "other")
         runs.append((label, rows, read_table(flop_table), read_saif(saif)))
     labels = [run[0] for run in runs]
 
