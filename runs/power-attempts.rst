@@ -122,3 +122,54 @@ gives that back (C). The repair results scatter by several hundred um2 between b
 only in the tile's views, as D and E show: E's placement-stage rebuffers hold 1,962 um2 against
 D's 1,159. E still lies 172 um2 under release 1.1. E's scan padding is 91.9% under release 1.1's
 (227 cells, of them 225 on scan inputs alone).
+
+Record runs of the kept attempts
+--------------------------------
+
+Whole sign-off runs with ``--record`` on one build of ``98d835b`` (18:01 to 21:01) confirm the
+kept attempts:
+
+::
+
+    SIGNOFF PASS jsa_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL jsa (not signed off): 27 passed; failed: gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures, release 1.1 against the record runs of 98d835b
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - 98d835b
+   * - Tile setup / hold
+     - +32.5 / +11.0 ps
+     - +36.8 / +12.4 ps
+   * - Tile power on its bench
+     - 14.99 mW
+     - 12.91 mW
+   * - Tile in the block, r0_c0 (range over sixteen)
+     - 13.197 (13.197 to 13.320) mW
+     - 11.566 (11.566 to 11.667) mW
+   * - Tile cell area
+     - 5,643.3 um2
+     - 5,526.3 um2
+   * - Top setup / hold
+     - +29.9 / +7.1 ps
+     - +57.1 / +8.7 ps
+   * - Top power
+     - 288.6 mW
+     - 255.3 mW
+   * - Top own cell area
+     - 7,255.0 um2
+     - 7,082.6 um2
+   * - Scan padding at the top
+     - 2,812 cells, 234.7 um2
+     - 227 cells, 23.2 um2
+   * - Top SLVT cells
+     - 4,547 of 55,546
+     - 5,583 of 53,059
+
+The top's gate-level check failed on every test from random start 2: a power-up pulse of the
+tile's reset switched the tile RTL's checks on (mended in ``f458d90``; the same layouts then passed
+20 of 20). The levels check failed because ``f458d90`` changed the tile's RTL after the tile's run.
+The release run from a clean checkout runs both levels on one RTL.
+

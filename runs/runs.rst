@@ -77,6 +77,10 @@ committed. The records beside this table describe the runs that decided somethin
   the six attempts that won it back.
 - ``release-1.1.rst``: the release run of ``7a5e38d``, its verdicts and the clock figures of
   both releases.
+- ``power-release-1.1.rst``: where release 1.1's power and scan padding go, the tile measured
+  in the top's workload and on its bench.
+- ``power-attempts.rst``: the tile and top attempts after release 1.1, each with its power, area
+  and timing.
 
 "(local)" rows of the three-lane top ran in a work tree of commit ``c728557`` with the clock and
 constraint changes that commits ``f444cb2`` and ``a358a10`` then made.
@@ -85,4 +89,6 @@ Pictures of the placed two-lane levels at commit ``0c54b58``: ``jsa_tile_place.p
 ``jsa_place_small.png``. The routed three-lane tile built from commit ``d8bd54e``:
 ``jsa_tile_route.png``. The routed three-lane top built from commit ``2b6340f`` (the layout of the
 run in ``make-signoff-denser-grid.rst``): ``jsa_route.png`` and ``jsa_route_small.png``, with its
-power grid hidden and the clock trunk and gate nets in green. All are made by ``scripts/picture.tcl``.
+power grid hidden and the clock trunk and gate nets in green. The routed tile and top of the record
+runs of ``98d835b``: ``jsa_tile_route_98d835b.png``, ``jsa_route_98d835b.png`` and
+``jsa_route_small_98d835b.png``. All are made by ``scripts/picture.tcl``.
