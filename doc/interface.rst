@@ -222,6 +222,16 @@ accepted, and its round runs, only if both of these hold:
 Otherwise the whole packet is discarded at its tlast. No round runs and no sum
 is sent. LENGTH_ERROR is set for a wrong length and VALUE_ERROR for a
 non-canonical lane (both when both apply), and DISCARDED is incremented once.
+The discard is made at the clk edge at which the tlast beat leaves the skid
+buffer, 1 to 33 edges after the edge that accepts the tlast. A tlast beat
+leaves at the next edge unless it waits behind a challenge beat for the
+weight generator, as with the tlast on beats 3 to 56 of a packet streamed
+without gaps. It then leaves 29 edges after it is accepted, or up to 33 when
+the sequencer reads the weight SRAM during the generator's weight writes.
+From the discard edge the packet no longer counts in BUSY, and at the next
+edge LENGTH_ERROR, VALUE_ERROR and DISCARDED change, at most 34 clk cycles
+after the tlast is accepted. Up to the discard edge the packet holds BUSY at
+1, so a COLUMNS or HEIGHT write made in that time is refused.
 Beats past 56 + N are dropped and not written, but their lanes are still
 checked. A packet with no tlast goes on until one arrives. The block recovers
 at the next packet with no other action.
@@ -238,10 +248,14 @@ ENABLE is checked only at packet boundaries, in the same cycle as N, so
 clearing it does not stop a packet that has started. Gaps in s_axis_tvalid
 are allowed anywhere in a packet.
 
-The stream in takes value beats at one per cycle. Challenge beats are taken
-at the pace of the weight generator, two per 30 cycles, so the challenge of a
-packet takes about 840 cycles. A first beat is taken only into an empty skid
-buffer with the parser idle. After the tlast of an accepted packet
+Challenge beats are taken at the pace of the weight generator
+(``specification.rst``, Top operation). Value beats are taken at one per
+cycle once the last challenge beat has left the skid buffer. Until then the
+first value beat waits there and s_axis_tready is low, for at most 32 cycles:
+the second value beat is taken 29 clk cycles after the first, or up to 33
+when the sequencer reads the weight SRAM during the weight generator's four
+writes of the last challenge pair. A first beat is taken only into an empty
+skid buffer with the parser idle. After the tlast of an accepted packet
 s_axis_tready is low for at least three cycles, and after the tlast of a
 discarded packet for at least two.
 
@@ -352,6 +366,8 @@ sequencer:
      - 7
    * - HEIGHT[y], SRAM held by the sequencer
      - at most one clk cycle later
+   * - HEIGHT[y] write, refused
+     - 6 or 7, as CONTROL
 
 Outside resets every request is acknowledged within 32 cfg_clk cycles, and a
 host should rely only on this bound.
@@ -423,7 +439,7 @@ are acknowledged. Writes to RO registers and fields are ignored.
      - [7:0]
      - LANES
      - RO
-     - L (2)
+     - L (3)
      - Multiplier lanes per tile. ID reads 0x4A531003 at L = 3.
    * - CONTROL
      - [0]
@@ -600,8 +616,10 @@ The edges themselves and the minimum reset lengths are in the reset table of
      - Closed until the configuration side is released.
    * - Core-side request
      - A pending or new request stays unacknowledged until the core reset
-       is released in the cfg_clk domain. It is then issued afresh (cfg_clk
-       edge 5 after core_rst_n rises) and acknowledged normally. A pending
+       is released in the cfg_clk domain. It is then issued afresh: the
+       request level rises at cfg_clk edge 5 after core_rst_n rises, in
+       place of edge 2 of a new request, so CONTROL, STATUS and COLUMNS are
+       acknowledged at edge 9 or 10. A pending
        write can be made twice (before and after the reset) with no other
        effect.
      - A pending request is dropped and never acknowledged. A write was made
