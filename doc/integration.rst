@@ -510,7 +510,10 @@ committed, so every user builds the views from a checkout with the tools named i
      - The flow's own extraction of the routed level, one set of RC rules for every corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The level's SDC of each mode, written back from a session on the final database with
-       every port budget resolved to a number against the reference register at SS.
+       every port budget resolved to a number against the reference register at SS. Note that
+       the timer passes no clock through a clock gate whose SE is held at 1, so time shift mode
+       with the constant on the scan flops' SE pins instead of scan_en, as our flat timing
+       does.
 
 The project's own SDC (``constraints/LEVEL.sdc``) holds every mode in one file, selected by the
 environment variable ``SIGNOFF_MODE``, and places its budgets with a helper of the sign-off

@@ -433,9 +433,13 @@ Top operation
 **Stream in.** A packet carries one round, the challenge and then one value
 per column. The stream enters a skid buffer. Challenge beats go to
 the pair buffer of the weight generator and value beats to the value store.
-The stream in takes value beats at one per cycle and challenge beats at two
-per 24 + ``MULT_CYCLES`` + ``FOLD_CYCLES`` = 30 cycles, the pace of the
-weight generator, so the challenge of a packet takes about 840 cycles. N and
+The stream in takes challenge beats at two per 24 + ``MULT_CYCLES`` +
+``FOLD_CYCLES`` = 30 cycles, the pace of the weight generator, so the
+challenge of a packet takes about 840 cycles. A pair's four weight writes
+wait for the sequencer's weight reads, so a pair can take up to four cycles
+more while a round runs. Value beats follow at one per cycle once the last
+challenge beat has left the skid buffer, and ``interface.rst`` gives the wait
+before the second value beat at the port. N and
 the round buffer of a packet are fixed in the cycle before its first beat is
 accepted, and ENABLE is checked in that cycle too. A packet starts a round
 only after its tlast, and only when it has exactly the right length and every
@@ -558,8 +562,9 @@ Clocks and modes
      - Configuration clock (250 MHz), asynchronous to clk. Register port,
        ID register and the configuration half of the request crossing.
 
-Setup uncertainty is 3% of the period and hold uncertainty 8 ps. There are
-two modes:
+In func mode clk and cfg_clk run at these periods. Other periods are outside
+this specification. Setup uncertainty is 3% of the period and hold
+uncertainty 8 ps. There are two modes:
 
 * func, with the periods above, scan_en = 0 and test_mode = 0,
 * shift, with both clocks at 5 ns (200 MHz), scan_en = 1 and test_mode = 1.
@@ -746,8 +751,9 @@ the pin changing away from an edge, the first figure holds.
 
 These cycle counts are those of the RTL and are checked by the reset runs of
 the testbench. After a core reset, a request pending on the cfg_clk side is
-issued again at the first cfg_clk edge at which its half of the crossing
-runs.
+issued afresh once its half of the crossing runs, and ``interface.rst``
+(Resets at the ports) gives the edges of the new request and its
+acknowledge.
 
 The minimum lengths keep both halves of the request crossing in reset at one
 time, so both levels are low together and the crossing restarts from idle.
